@@ -1,0 +1,326 @@
+Coldwater-RAST interface
+========================
+
+The rasterizer takes records of eight 8-bit samples per beat on ``clk_acq``, reduces each display
+column to a span of rows, adds one hit to every row of the span in a 512 x 128 raster of 8-bit
+saturating counters, and sends the raster out, read and cleared, on ``clk_disp``. Configuration
+packets travel in header beats of the record stream, and register replies come back on the readout
+stream. This note gives what is seen at the ports and in the registers. The plan
+(``doc/plan.rst``) gives how it is built.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 64
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_acq``
+     - in
+     - 1
+     -
+     - Acquisition clock, 100 MHz.
+   * - ``rst_acq_n``
+     - in
+     - 1
+     -
+     - Acquisition reset, active low, asynchronous assertion.
+   * - ``clk_disp``
+     - in
+     - 1
+     -
+     - Display clock, 75 MHz, asynchronous to ``clk_acq``.
+   * - ``rst_disp_n``
+     - in
+     - 1
+     -
+     - Display reset, active low, asynchronous assertion.
+   * - ``rec_valid``
+     - in
+     - 1
+     - clk_acq
+     - A record beat is offered.
+   * - ``rec_ready``
+     - out
+     - 1
+     - clk_acq
+     - The block takes the beat. Driven straight from a flip-flop.
+   * - ``rec_header``
+     - in
+     - 1
+     - clk_acq
+     - The beat is a header (configuration packet), not samples.
+   * - ``rec_data``
+     - in
+     - 64
+     - clk_acq
+     - Samples: sample *i* in bits 8i+7:8i, sample 0 the oldest. Header: see below.
+   * - ``out_valid``
+     - out
+     - 1
+     - clk_disp
+     - A readout beat is offered.
+   * - ``out_ready``
+     - in
+     - 1
+     - clk_disp
+     - The display link takes the beat.
+   * - ``out_data``
+     - out
+     - 64
+     - clk_disp
+     - Raster word, register reply or end marker.
+   * - ``out_reply``
+     - out
+     - 1
+     - clk_disp
+     - 1 for a register reply or an end marker.
+   * - ``out_last``
+     - out
+     - 1
+     - clk_disp
+     - 1 for the last raster word of a sweep, and for an end marker.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. 0 in functional operation.
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode: resets come straight from the pins, clock gates follow ``scan_en``. 0 in
+       functional operation.
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs. Chains 0 to 6 are clocked by ``clk_acq``, chain 7 by ``clk_disp``.
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs. Low until the chains are stitched in the layout.
+
+A transfer takes place on a rising clock edge where valid and ready are both high. Neither port
+takes a transfer while the logic behind it is in reset: ``rec_ready`` is low while the acquisition
+domain is in reset or clearing the raster, and ``out_valid`` is low while the display domain is in
+reset.
+
+Record stream
+-------------
+
+Sample beats
+~~~~~~~~~~~~
+
+A beat with ``rec_header`` low carries eight samples. Each sample maps to a raster row,
+``row = sample[7:1]`` (0 to 127). The samples of a record fill columns in order, N samples to a
+column, where N is the decimation ratio. Column boundaries may fall anywhere in a beat.
+
+- A record starts with a ``RECORD_START`` header, which sets the column to the packet's start column
+  and drops any partly filled column. After ``rst_acq_n`` the block behaves as if a
+  ``RECORD_START`` to column 0 had been received.
+- A column closes on the beat that holds its N-th sample. Its span is then added to the raster.
+  A column that a record leaves partly filled is never added.
+- The column number advances by one for each closed column and wraps from 511 to 0.
+- N is taken from the ``RATIO`` register when the ``RECORD_START`` (or the reset) is accepted. A
+  ``RATIO`` write in the middle of a record applies from the next record.
+
+Spans
+~~~~~
+
+For a closed column with minimum row ``lo_c`` and maximum row ``hi_c`` over its N samples, and with
+``last_p`` the row of the last sample of the column before it in the same record:
+
+- the first column of a record covers rows ``lo_c`` to ``hi_c``;
+- every later column covers rows ``min(lo_c, last_p)`` to ``max(hi_c, last_p)``.
+
+Each counter of the column in the covered rows is incremented by one. A counter at 255 stays at
+255 until it is read and cleared.
+
+Header beats
+~~~~~~~~~~~~
+
+A beat with ``rec_header`` high carries one packet. Bits 63:56 hold the opcode. Unlisted opcodes
+and unlisted bits are ignored. Header beats between the sample beats of one column do not change
+the column's state, except ``RECORD_START``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Opcode
+     - Packet
+     - Fields and action
+   * - 0x01
+     - ``REG_WRITE``
+     - Register address in 47:40, data in 31:0. Writes the register.
+   * - 0x02
+     - ``REG_READ``
+     - Register address in 47:40, tag in 39:32. Sends a reply on the readout stream.
+   * - 0x03
+     - ``RECORD_START``
+     - Start column in 8:0. Starts a record.
+   * - 0x04
+     - ``SWEEP_START``
+     - Starts a read-and-clear sweep of the raster. Ignored while a sweep is running.
+
+``REG_READ`` and ``SWEEP_START`` need the readout path. While the display domain is in reset, or
+its FIFO is being flushed, such a header is held at the input: it is taken, ``rec_ready`` falls
+behind it, and it acts once the readout path is running again. ``REG_WRITE`` and ``RECORD_START``
+always act at once.
+
+Registers
+---------
+
+Addresses not listed read as zero. Writes to read-only or unlisted addresses are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 14 58
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``RATIO``
+     - RW
+     - 16
+     - Bits 15:0: samples per column, N. A value below 16 is stored as 16. Bits 31:16 read zero.
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - 0
+     - See the status bits below.
+   * - 0x02
+     - ``REVISION``
+     - RO
+     - 0x000000A0
+     - Bits 7:4 the stepping (0xA for the base), bits 3:0 zero. Driven by tie cells.
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``SWEEP_ACTIVE``
+     - A sweep is running.
+   * - 1
+     - ``SWEEP_ABORTED``
+     - A display reset stopped a sweep. Sticky, cleared by a read of ``STATUS``.
+   * - 2
+     - ``FIFO_FLUSHED``
+     - A display reset discarded readout words or replies. Sticky, cleared by a read of
+       ``STATUS``.
+   * - 8
+     - ``SATURATED``
+     - Reserved for a later stepping. Reads zero, driven by a tie cell.
+
+A sticky bit that is set in the same cycle as the read that clears it reads as set and stays set.
+
+Readout stream
+--------------
+
+Raster words
+~~~~~~~~~~~~
+
+A sweep sends 8,192 raster words in raster order: column 0 to 511, and within each column row group
+0 to 15. Lane *i* of the word for column *c* and group *g* (``out_data`` bits 8i+7:8i) is the
+counter of row 8g + i. Each counter is cleared as it is read. ``out_reply`` is 0 on raster words,
+and ``out_last`` is 1 on word 8,191 only.
+
+Replies
+~~~~~~~
+
+A reply has ``out_reply`` = 1 and ``out_last`` = 0. ``out_data`` holds the tag in 63:56, the register
+address in 55:48, zero in 47:32 and the register value in 31:0. Replies leave in the order of their
+requests. Between replies and raster words the order is free: a reply may come before or after
+words of a sweep that was running when it was requested.
+
+End marker
+~~~~~~~~~~
+
+An end marker has ``out_reply`` = 1, ``out_last`` = 1 and ``out_data`` = 0. It is sent only when
+``rst_acq_n`` cuts a sweep after at least one of its words has left the block (see Resets). A frame
+is therefore always closed by ``out_last``.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - A hit to a word that has increments waiting or being written
+     - The increments merge. Every hit is counted once.
+   * - A sweep reads a word while hits to it are waiting or being written
+     - Each such hit is counted exactly once, in this sweep or the next. Hits whose column closed
+       before the ``SWEEP_START`` was accepted, with no record beat accepted during the sweep, are
+       all in this sweep.
+   * - ``SWEEP_START`` during a sweep
+     - Ignored. ``SWEEP_ACTIVE`` tells firmware when the sweep has ended.
+   * - ``REG_WRITE`` of ``RATIO`` in the middle of a record
+     - The running record keeps its N. The new value applies from the next ``RECORD_START``.
+   * - A header beat between two sample beats of one column
+     - The column continues across it, unless the header is ``RECORD_START``.
+   * - ``RATIO`` written below 16
+     - Stored and used as 16.
+   * - A counter at 255 gets another hit
+     - It stays at 255.
+   * - The column number passes 511
+     - It wraps to column 0, and a span joins across the wrap like any other.
+   * - ``REG_READ`` of ``STATUS`` while a sticky bit is being set
+     - The reply shows the bit set, and the bit stays set.
+   * - Two ``REG_READ`` headers in a row
+     - Two replies, in order.
+
+Throughput
+----------
+
+With N of 16 or more and spans of up to 57 rows, records stream with ``rec_ready`` held high while
+the readout is idle. A longer span takes up to two cycles in some banks and may lower ``rec_ready``.
+A sweep takes a bank port for each word and may lower ``rec_ready`` while it runs. A sweep sends at
+most one word per ``clk_disp`` cycle.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through synchronizers. Each must stay low for
+at least 320 ns (32 ``clk_acq`` cycles, 24 ``clk_disp`` cycles) with both clocks running, which
+covers the two-stage synchronizers in each direction and the drains listed below.
+
+``rst_acq_n`` alone:
+
+- The acquisition domain resets at once: ``rec_ready`` falls, registers return to their reset
+  values and any sweep stops. Words and replies in the FIFO are discarded.
+- The display domain stops taking words from the FIFO. A beat already offered on ``out_`` stays
+  offered until ``out_ready`` takes it. If a sweep had sent at least one word and not its last,
+  an end marker follows.
+- After the release the block writes zero to every raster counter (1,024 ``clk_acq`` cycles per
+  bank, all banks at once), and ``rec_ready`` rises when that is done.
+
+``rst_disp_n`` alone:
+
+- The display domain resets at once: ``out_valid`` falls.
+- The acquisition domain sees the reset through a synchronizer, as a request. A running sweep stops
+  issuing reads, the reads already issued finish their writes, and their words are dropped. Then the
+  FIFO is flushed. ``SWEEP_ABORTED`` is set if a sweep was running, ``FIFO_FLUSHED`` if any word or
+  reply was discarded.
+- Records keep streaming. Words that the stopped sweep did not reach keep their counts and are sent
+  by the next sweep.
+- ``REG_READ`` and ``SWEEP_START`` are held at the input until the FIFO runs again.
+
+Both together act as ``rst_acq_n`` alone, with the display side reset as well, so no end marker is
+sent.

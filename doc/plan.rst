@@ -1,0 +1,252 @@
+Coldwater-RAST plan
+===================
+
+Coldwater-RAST is the digital-phosphor rasterizer of one acquisition channel. It takes records of
+eight 8-bit samples per beat at 100 MHz (800 MS/s), reduces each display column to a min/max span,
+joins the span to the previous column's last sample, and adds one hit to every covered row of a
+512 x 128 raster of 8-bit saturating counters held in eight 1024 x 64 SRAMs. A read-and-clear sweep
+sends the raster out in the display clock domain. The chip carries four copies, one per input
+channel. What is seen at the ports is given in ``doc/interface.rst``.
+
+The block is one flat level, ``rast``, in IHP SG13G2. Flat timing across a hierarchy therefore does
+not apply to it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Module
+     - Copies
+     - Function
+   * - ``rast``
+     - 1
+     - Top level: wiring, reset synchronizers, revision ties.
+   * - ``rast_ingest``
+     - 1
+     - Input register and two-entry skid buffer, header decode, register file, the stall logic and
+       the ``rec_ready`` flop.
+   * - ``rast_decimator``
+     - 1
+     - Column boundaries, masked min/max over each column, two stages.
+   * - ``rast_vector_fill``
+     - 1
+     - Joins each span to the previous column's last sample.
+   * - ``rast_span_expander``
+     - 1
+     - Turns a span into one row-mask word per bank, keeps the credit count of each bank.
+   * - ``rast_coalescer``
+     - 8
+     - Pending increments of one bank, merged by address.
+   * - ``rast_bank``
+     - 8
+     - Read-modify-write pipeline of one bank, raster clear after reset, the sweep's bank port.
+   * - ``rast_sram``
+     - 8
+     - Wrapper of ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` with its test ports tied off.
+   * - ``rast_readout``
+     - 1
+     - Sweep sequencer, FIFO room reservation, read-return tree, reply insertion, display-reset
+       drain.
+   * - ``rast_cdc_fifo``
+     - 1
+     - 16 x 66 asynchronous FIFO with Gray pointers, and the display output stage.
+   * - ``rast_sync``, ``rast_reset_sync``
+     - several
+     - Two-stage synchronizers for levels and resets.
+   * - ``rast_clock_gate``
+     - several
+     - Wrapper of ``sg13g2_slgcp_1``. The test enable is ``scan_en``.
+   * - ``rast_tie``
+     - 2
+     - Tie cells for the revision field and the reserved status bit.
+
+Pipeline
+--------
+
+All units but the FIFO's read side and the output stage run on ``clk_acq``.
+
+Front end
+~~~~~~~~~
+
+Ingest registers each beat. ``rec_ready`` comes from a flop, so the two-entry skid buffer takes the
+beats that arrive in the cycle after the stall is decided. Header beats are decoded here. Register
+writes act at once, ``REG_READ`` builds the reply word and hands it to the readout, and
+``RECORD_START`` travels down the pipeline in order with the sample beats, so that the decimator
+drops the open column at the right point.
+
+The decimation ratio is at least 16, so one beat holds at most one column boundary, and two
+boundaries are at least two beats apart. The decimator counts samples within the column. The beat
+that holds the column's N-th sample splits into a prefix of 1 to 8 samples, which closes the column,
+and a suffix of 0 to 7, which opens the next. Two stages of masked 8-way min/max trees compute the
+prefix's and the suffix's extremes. Vector fill then widens the closed column's span to the last
+sample of the column before it.
+
+Span expander
+~~~~~~~~~~~~~
+
+Row group g = row >> 3 (0 to 15) lives in bank g mod 8, at SRAM address {column[8:0], g[3]}. A word
+carries the 8-bit row mask of its group, and lane *i* of the 64-bit increment is +1 where mask bit *i*
+is set, so only the mask and the address cross the die. A span of 57 rows or fewer covers at most
+eight consecutive groups, that is one word per bank. A longer span needs two words in some banks and
+takes two cycles. Words leave from one register stage and reach every coalescer in the next cycle.
+
+Coalescer and bank
+~~~~~~~~~~~~~~~~~~
+
+Each bank has a coalescer of ``COALESCER_DEPTH`` entries. An entry holds a valid bit, the address,
+eight lane counts and an in-flight flag. A word that matches a valid entry's address adds its mask
+to that entry's lanes, with saturation, in one cycle. Otherwise it takes a free entry. An entry
+stays valid and keeps merging from allocation until its write has been issued. Its counts are taken
+when its read is issued, and increments merged after that form a residual count, which is issued
+again after the write. The merge window therefore covers the whole read-to-write time, and no read
+sees an unfinished write.
+
+The bank does one read-modify-write every two cycles. A read is sampled on an even slot at edge t,
+DOUT is registered at t+1 by flops at the SRAM pins with no logic in front of them, the saturating
+sum is registered at t+2, and the write is sampled at t+3 (read-to-write 3 cycles, limit 5). No read
+is issued to an address with a write in flight, for coalescer and readout operations alike. The
+readout's read-and-clear has priority over coalescer entries.
+
+Readout
+~~~~~~~
+
+A sweep issues read-and-clear operations in raster order, one per cycle at most, through each
+bank's port. It issues only against reserved FIFO room: every word issued and not yet written into
+the FIFO counts against the free slots, because a cleared word cannot be read again. A register reply
+claims a slot from the same reservation and takes an issue slot of its own, so it never meets a
+raster word at the hub. Read data returns over a registered tree that follows the floorplan (two
+banks per channel, then channels to the hub), with the same number of stages on every bank's path.
+The issue-to-FIFO latency is one constant, and words arrive in issue order.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+These signals join units written separately. All are on ``clk_acq`` and active high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``span_valid``, ``span_ready``, ``span_column[8:0]``, ``span_lo[6:0]``, ``span_hi[6:0]``
+     - vector fill, expander
+     - One closed column's span. The front end holds while ``span_valid`` and not ``span_ready``.
+   * - ``credit_count[7:0][3:0]``
+     - expander, ingest
+     - Free entries of each bank not yet claimed by words in flight (0 to ``COALESCER_DEPTH``).
+   * - ``clear_request``, ``clear_addr[9:0]``
+     - readout, bank
+     - A read-and-clear is wanted at this address in this cycle.
+   * - ``clear_grant``
+     - bank, readout
+     - Same cycle: the read is sampled by the SRAM at the end of this cycle.
+   * - ``clear_data[63:0]``
+     - bank, readout
+     - The bank's DOUT register. It holds the granted word in the second cycle after the grant
+       cycle.
+   * - ``init_done``
+     - bank, ingest
+     - The bank has cleared its SRAM after reset.
+   * - ``sweep_start``
+     - ingest, readout
+     - One-cycle request to start a sweep.
+   * - ``reply_valid``, ``reply_ready``, ``reply_data[63:0]``
+     - ingest, readout
+     - A formatted reply word. ``reply_ready`` means a FIFO slot is reserved for it.
+   * - ``readout_running``
+     - readout, ingest
+     - The FIFO runs and the display domain is out of reset.
+   * - ``sweep_active``, ``sweep_aborted``, ``fifo_flushed``
+     - readout, ingest
+     - Status: level, one-cycle pulse, one-cycle pulse.
+
+Flow control
+------------
+
+The expander holds a credit counter per bank. It counts the free entries not yet claimed by words
+in flight, and this is what "free entries" means in the stall rules. ``rec_ready`` drops, registered,
+when any bank's count is zero or the front pipeline is holding a beat. The zero test of each count
+and the OR that forms the stall are kept as plain logic next to the ready flop, because the B
+stepping edits them.
+
+The credit loop L runs from the edge that sends a word and takes its credit to the first edge at
+which a send can reuse it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Send from the expander register
+     - 1
+   * - Compare and merge
+     - 1
+   * - Entry to read (plus 1 on an odd slot)
+     - 1 or 2
+   * - Read to write
+     - 3
+   * - Credit return, taken in the cycle the write is sampled
+     - 1
+   * - L
+     - 7 or 8
+
+At one column every two cycles a bank receives at most one word every two cycles, so ceil(L/2)
+credits are out at any time. With a registered ready, the zero test never fires if
+D - ceil(L/2) >= 1, that is L <= 2D - 2. The B stepping's rule (drop at one free entry) needs
+D - ceil(L/2) >= 2, that is L <= 2D - 4. At D = 4 both fail. D = 6 streams under both rules up to
+L = 8, and so do 7 and 8. The depth is chosen from these by cell count at the first synthesis (see
+``runs/``).
+
+Memories
+--------
+
+Each SRAM is 784.48 x 336.46 um, blocks Metal1 to Metal4, and has all signal pins on Metal2 along its
+bottom edge. Read access at the slow corner is 7.27 to 7.44 ns after the clock, so DOUT drives only
+the capture flops. The SRAM clock pins are taken off the tree about 0.5 ns ahead of the bank
+registers. That also eases the input hold of 0.85 ns (address) and 1.05 ns (data) at the slow
+corner. The BIST inputs are tied off, ``A_BIST_EN`` = 0, ``A_BM`` all ones and ``A_DLY`` = 1.
+
+After ``rst_acq_n`` is released, every bank writes zero to all 1,024 words, one per cycle, and
+``rec_ready`` stays low until all banks are done.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk_acq``
+     - 10.0 ns
+     - About 6,000 flops and eight SRAMs across the L.
+   * - ``clk_disp``
+     - 13.333 ns
+     - About 100 flops at the readout hub.
+   * - both, mode ``shift``
+     - 40 ns
+     - Scan chains, ``scan_en`` = 1, ``scan_mode`` = 1.
+
+The only crossings are the FIFO pointers and rows, the display-reset request, the acquisition-reset
+request and the reset synchronizers.
+
+- The FIFO resets as one unit from either reset. ``rst_acq_n`` is brought into ``clk_disp`` and
+  ``rst_disp_n`` into ``clk_acq``, each through its own synchronizer, and each FIFO side holds its
+  pointer at zero until both domains are out of reset.
+- In ``clk_acq`` the display reset is a synchronous request: the sweep stops issuing, operations
+  already issued finish their writes, their returning words are dropped, and only then does the
+  FIFO write side reset.
+- In ``clk_disp`` the acquisition reset is a synchronous request as well: pops stop before the cleared
+  write pointer can arrive, a beat already offered stays until it is taken, and an end marker closes
+  a frame that was cut.
+- ``scan_mode`` bypasses the reset synchronizers. Clock gates (``rast_clock_gate``, test enable
+  ``scan_en``) gate coalescer entries, bank pipeline data, FIFO rows, configuration registers and the
+  front pipeline's hold. Mux-D scan flops are swapped in after the floorplan and stitched by location
+  after global placement: chains 0 to 6 on ``clk_acq``, chain 7 on ``clk_disp``, none ending on a
+  synchronizer's first stage.

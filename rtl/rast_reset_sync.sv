@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases two clock edges after the input rises.
+module rast_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage;
+  logic released;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage    <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      stage    <= 1'b1;
+      released <= stage;
+    end
+  end
+
+  // Test mode hands the reset straight to the tester
+  assign rst_out_n = scan_mode ? rst_in_n : released;
+
+endmodule
