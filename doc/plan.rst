@@ -250,3 +250,20 @@ request and the reset synchronizers.
   front pipeline's hold. Mux-D scan flops are swapped in after the floorplan and stitched by location
   after global placement: chains 0 to 6 on ``clk_acq``, chain 7 on ``clk_disp``, none ending on a
   synchronizer's first stage.
+
+B stepping
+----------
+
+The B stepping is metal-only, on the routed base. Nothing of the base is added, moved or resized.
+Spare cells are rewired, and each change is a script on the routed database, proved equal to the
+patched RTL in ``eco/`` and signed off to the base limits with ``signoff/rast_b.toml``.
+
+- Stall rule. ``rec_ready`` also drops when any bank has only one free entry, or while the readout
+  holds a bank port. The readout holds a bank port from a read-and-clear's issue to its SRAM write.
+  A wait for FIFO room is not a hold, so records resume while the display link stops a sweep.
+  The ECO edits the kept zero tests and the stall OR next to the ready flop.
+- Sticky saturation flag, cleared on read. A spare scan flop at the readout hub is set when a word
+  read by the sweep holds 255 in any lane. A counter that saturates stays at 255 until it is swept,
+  so no saturation is missed. The flag is read in ``STATUS`` bit 8, which the base drives from a tie
+  cell so that its read path survives synthesis. The base places a dense spare cluster of at least
+  70 gate equivalents and a few spare flops beside the hub for it.
