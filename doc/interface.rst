@@ -170,7 +170,8 @@ the column's state, except ``RECORD_START``.
      - ``SWEEP_START``
      - Starts a read-and-clear sweep of the raster. Ignored while a sweep is running.
 
-``REG_READ`` and ``SWEEP_START`` need the readout path. While the display domain is in reset, or
+A ``SWEEP_START`` also waits until every column closed before it has reached the raster, so that
+the sweep sees all of them. ``rec_ready`` is low while it waits. ``REG_READ`` and ``SWEEP_START`` need the readout path. While the display domain is in reset, or
 its FIFO is being flushed, such a header is held at the input: it is taken, ``rec_ready`` falls
 behind it, and it acts once the readout path is running again. ``REG_WRITE`` and ``RECORD_START``
 always act at once.
@@ -298,8 +299,25 @@ Resets
 ------
 
 Both resets assert asynchronously and are released through synchronizers. Each must stay low for
-at least 320 ns (32 ``clk_acq`` cycles, 24 ``clk_disp`` cycles) with both clocks running, which
-covers the two-stage synchronizers in each direction and the drains listed below.
+at least 320 ns (32 ``clk_acq`` cycles, 24 ``clk_disp`` cycles) with both clocks running. The
+longest need is the display reset's flush, and the figure keeps more than twice its margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it must clear
+     - Need
+   * - ``rst_disp_n``
+     - Request synchronizer into ``clk_acq`` (3 cycles), return of reads already issued (7),
+       FIFO write-side clear (2), all before the display side reads the write pointer again
+     - 12 ``clk_acq`` cycles, 120 ns
+   * - ``rst_acq_n``
+     - Request synchronizer into ``clk_disp`` (3 cycles) before the cleared pointer arrives
+     - 3 ``clk_disp`` cycles, 40 ns
+
+The raster clear after ``rst_acq_n`` (1,024 cycles) follows the release and is not part of the
+minimum length.
 
 ``rst_acq_n`` alone:
 

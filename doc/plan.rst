@@ -182,25 +182,32 @@ which a send can reuse it:
 
    * - Step
      - Cycles
-   * - Send from the expander register
+   * - Send: the expander's word register loads and takes the credit
      - 1
-   * - Compare and merge
-     - 1
+   * - Compare and merge in the transit cycle, entry written
+     - 0
    * - Entry to read (plus 1 on an odd slot)
      - 1 or 2
-   * - Read to write
-     - 3
-   * - Credit return, taken in the cycle the write is sampled
+   * - Read to sum, where an entry with no residual is closed and its credit flop set
+     - 2
+   * - Credit counted at the write edge, entry freed
+     - 1
+   * - Count to the next send
      - 1
    * - L
-     - 7 or 8
+     - 6 or 7
 
-At one column every two cycles a bank receives at most one word every two cycles, so ceil(L/2)
-credits are out at any time. With a registered ready, the zero test never fires if
-D - ceil(L/2) >= 1, that is L <= 2D - 2. The B stepping's rule (drop at one free entry) needs
-D - ceil(L/2) >= 2, that is L <= 2D - 4. At D = 4 both fail. D = 6 streams under both rules up to
-L = 8, and so do 7 and 8. The depth is chosen from these by cell count at the first synthesis (see
-``runs/``).
+A word that merges into an open entry returns its credit one cycle after arrival. A credit counted
+at an edge can be used by a send at that same edge, so at one word every two cycles a bank has at
+most floor(L/2) = 3 credits out, and its count never falls below D - 3. The base zero test
+therefore stays quiet from D = 4, and the B stepping's rule (drop at one free entry) from D = 5.
+The loop is one cycle shorter than first planned (7 or 8), because the coalescer has no input
+register and the credit is counted at the write edge. The depth is chosen from 5 to 8 by cell count
+at the first synthesis (see ``runs/``).
+
+A ``SWEEP_START`` waits at the head of ingest until the front end is empty and every credit count
+is back at D, so that all hits of columns closed before it are in the raster when the sweep reads
+them. ``rec_ready`` is low while it waits.
 
 Memories
 --------
