@@ -1,0 +1,51 @@
+THREADS := 4
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+
+PYTHON := python3
+TCLSH := tclsh
+
+# A value of design.json; the words of a list joined by blanks, and blanks inside a word by commas
+json = $(shell $(PYTHON) -c 'import json, sys; v = json.load(open(sys.argv[1]))$(2); print(" ".join(str(w).replace(" ", ",") for w in v) if isinstance(v, list) else v)' $(1))
+
+# SYNTHESIS
+SYNTH_VERSION = $(shell gatesyn --version)
+SYNTH_SCRIPT := tools/synth.tcl
+
+define synthesize
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_NETLIST)
+	gatesyn $(SYNTH_SCRIPT) out $(SYNTH_DIR) sdc $(SYNTH_SDC) depth "$(DEPTH)" threads $(THREADS) \
+	  sources "$(RTL_FILES)" 2>&1 | tee $(SYNTH_DIR)/synth.log
+endef
+
+# EQUIVALENCE
+# eqcheck refuses inputs in its working folder and paths through links, so it runs in the real folder with its
+# inputs in in/
+EQ_VERSION = $(shell gatesyn --version; eqcheck --version)
+EQ_BUDGET_S := 1800
+
+define check_equivalence
+	rm -rf $(EQ_DIR)/in $@
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(if $(DEPTH),-G COALESCER_DEPTH=$(DEPTH)) \
+	  $(addprefix --remove-port ,$(EQ_REMOVE)) --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	$(TCLSH) tools/eq_job.tcl folder $(EQ_DIR) top $(TOP) netlist $(EQ_NETLIST) stages $(SYNTH_DIR)/stages \
+	  findings $(EQ_DIR)/in/ref.findings libs "$(SLOW_LIBS)" clocks "$(CLOCKS)" remove "$(EQ_REMOVE)" \
+	  constants "$(EQ_CONSTANTS)" budget $(EQ_BUDGET_S) threads $(THREADS)
+	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }
+	tail -1 $(EQ_DIR)/eqcheck.out | tee $@
+endef
+
+# LAYOUT
+LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# SIMULATION
+# The SRAM model's timing checks mean nothing in a zero-delay run
+SIMULATE = poppy sim $(BENCH_FILES) -nospecify --threads $(THREADS) --top $(BENCH_TOP) --seed $(BENCH_SEED)
+
+# SIGN-OFF
+SIGNOFF := signoff
+SIGNOFF_FLAGS := -j $(THREADS)
