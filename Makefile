@@ -1,0 +1,111 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+TOP := rast
+CLOCKS := clk_acq clk_disp
+RTL_FILES := $(call json,design.json,["files"])
+SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# make synth DEPTH=4 builds that coalescer depth in a folder of its own
+DEPTH ?=
+VARIANT := $(if $(DEPTH),/depth$(DEPTH))
+
+.PHONY: all synth eq early model bench ci signoff clean FORCE
+all: synth
+
+# STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Its stamp holds a hash of the files in
+# STAMP_FILES and the words in STAMP_WORDS, and is rewritten only when that hash changes.
+%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_WORDS)'; sha256sum $(STAMP_FILES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR := build/synth$(VARIANT)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := constraints/rast_func.sdc
+
+$(SYNTH_DIR)/inputs.sha: STAMP_FILES = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(LEFS)
+$(SYNTH_DIR)/inputs.sha: STAMP_WORDS = $(DEPTH) $(SYNTH_VERSION)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(synthesize)
+
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/summary.txt
+
+# LAYOUT
+# The flow's stages take SYNTH_NETLIST and set FLOW_PLACED (global placement with scan stitched), FLOW_PLACED_NETLIST,
+# FLOW_PLACED_DEF, FLOW_FINAL (the last stage) and FLOW_BUILD_DIRS
+-include flow/stages.mk
+
+# EQUIVALENCE
+# make eq EQ_NETLIST=... proves a later netlist of the flow, whose scan outputs the chains drive
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR := build/eq/$(subst /,-,$(patsubst build/%,%,$(basename $(EQ_NETLIST))))
+EQ_REMOVE := scan_out
+EQ_CONSTANTS := scan_en 0
+
+$(EQ_DIR)/inputs.sha: STAMP_FILES = $(EQ_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eq_job.tcl $(SLOW_LIBS)
+$(EQ_DIR)/inputs.sha: STAMP_WORDS = $(DEPTH) $(EQ_REMOVE) $(EQ_CONSTANTS) $(EQ_VERSION)
+$(EQ_DIR)/inputs.sha: | $(EQ_NETLIST) $(SYNTH_NETLIST)
+
+$(EQ_DIR)/verdict.txt: $(EQ_DIR)/inputs.sha
+	$(check_equivalence)
+
+eq: $(EQ_DIR)/verdict.txt
+
+# EARLY SIGN-OFF
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+early: $(EARLY_INPUT)
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --early $(EARLY_INPUT) --out build/signoff-early
+
+# MODELS
+model:
+	$(MAKE) -C formal
+
+# TESTBENCH
+BENCH_TOP ?= $(call json,design.json,["bench"]["top"])
+BENCH_FILES ?= -f tb/files.f
+BENCH_PERIOD ?= $(call json,design.json,["clocks"][0]["period_ns"])
+BENCH_SEED ?= 1
+# One run a word, with commas between its plusargs
+BENCH_RUNS ?= $(call json,design.json,["bench"]["plusargs"])
+
+bench:
+	mkdir -p build/bench
+	for run in $(BENCH_RUNS); do \
+	  log=build/bench/$${run//+/}.log; \
+	  $(SIMULATE) $${run//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  tail -1 $$log | grep -qx 'BENCH PASS' || { echo "$$log: no BENCH PASS"; exit 1; }; \
+	done
+
+# CONTINUOUS INTEGRATION
+CI_CHECKS ?= lock,design,bench
+# Targets of the project's own checks
+CI_TARGETS ?=
+
+ci:
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --only $(CI_CHECKS)
+	$(MAKE) $(or $(FLOW_PLACED),$(SYNTH_NETLIST))
+	$(MAKE) eq EQ_NETLIST=$(or $(FLOW_PLACED_NETLIST),$(SYNTH_NETLIST))
+	$(MAKE) early EARLY_INPUT=$(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
+	$(if $(CI_TARGETS),$(MAKE) $(CI_TARGETS))
+
+# SIGN-OFF
+# Every level is rebuilt first. The targets of the project's own checks follow the command.
+SIGNOFF_TARGETS ?=
+
+signoff: $(SYNTH_NETLIST) $(FLOW_FINAL)
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
+	$(if $(SIGNOFF_TARGETS),$(MAKE) $(SIGNOFF_TARGETS))
+
+clean:
+	rm -rf build/synth build/eq build/bench build/signoff-early $(FLOW_BUILD_DIRS)
