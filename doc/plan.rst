@@ -202,8 +202,15 @@ at an edge can be used by a send at that same edge, so at one word every two cyc
 most floor(L/2) = 3 credits out, and its count never falls below D - 3. The base zero test
 therefore stays quiet from D = 4, and the B stepping's rule (drop at one free entry) from D = 5.
 The loop is one cycle shorter than first planned (7 or 8), because the coalescer has no input
-register and the credit is counted at the write edge. The depth is chosen from 5 to 8 by cell count
-at the first synthesis (see ``runs/``).
+register and the credit is counted at the write edge. Of the depths that stream under both rules
+(5 to 8), depth 7 gives the logic-cell count nearest the planned 31,000, so ``COALESCER_DEPTH`` is 7.
+
+Size
+~~~~
+
+The first synthesis (``runs/synth-first.rst``) gives 31,829 logic cells at depth 7, and 33,533
+cells with buffers and ties, 660,917 um2 of standard cells before scan. Each step of depth moves
+about 2,000 cells and 624 registers. The planned size of about 31,000 cells holds within 3%.
 
 A ``SWEEP_START`` waits at the head of ingest until the front end is empty and every credit count
 is back at D, so that all hits of columns closed before it are in the raster when the sweep reads

@@ -1,6 +1,6 @@
 // Digital-phosphor rasterizer of one acquisition channel.
 module rast #(
-  parameter int COALESCER_DEPTH = 6
+  parameter int COALESCER_DEPTH = 7
 ) (
   // ACQUISITION CLOCK AND RESET
   input  logic        clk_acq,
