@@ -1,0 +1,101 @@
+FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC := constraints/rast_func.sdc
+
+# FLOORPLAN
+FLOW_UTILIZATION := 53
+# Spares as a share of the cell area after the scan swap, measured on the first placement; the floorplan counts them
+# inside the utilization
+FLOW_SPARE_PCT := 5.5
+FLOW_MACRO_HALO := 10
+FLOW_SIGNAL_LAYERS := Metal2-Metal5
+
+# PLACEMENT
+FLOW_PLACE_DENSITY := 0.6
+
+# SPARES
+FLOW_SPARE_PITCH := 120
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_UTILIZATION=$(FLOW_UTILIZATION) FLOW_SPARE_PCT=$(FLOW_SPARE_PCT) FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) \
+  FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_SPARE_PITCH=$(FLOW_SPARE_PITCH)
+FLOW_WORDS = $(FLOW_SDC) $(FLOW_SIGNAL_LAYERS) $(LAYOUT)
+FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
+
+# The layout is pictured by OpenROAD from the DEF, since it cannot read the placer's database
+FLOW_IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+FLOW_PLACED := $(FLOW_BUILD)/4_place.odb
+FLOW_PLACED_NETLIST := $(FLOW_BUILD)/4_place.v
+FLOW_PLACED_DEF := $(FLOW_BUILD)/4_place.def
+FLOW_FINAL := $(FLOW_PLACED)
+FLOW_BUILD_DIRS := $(FLOW_BUILD)
+
+.PHONY: floorplan place place-image check-floorplan check-floorplan-bad
+
+# STAGES
+# Each stage reads the database of the one before and writes its own, so a change restarts at the stage it touches
+$(FLOW_BUILD)/1_floorplan.sha: STAMP_FILES = $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl
+$(FLOW_BUILD)/1_floorplan.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_UTILIZATION) $(FLOW_SPARE_PCT) $(FLOW_MACRO_HALO)
+$(FLOW_BUILD)/1_floorplan.sha: $(FLOW_NETLIST)
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sha
+	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/1_floorplan.log
+
+$(FLOW_BUILD)/2_scan_swap.sha: STAMP_FILES = $(FLOW_COMMON) flow/scan_swap.tcl
+$(FLOW_BUILD)/2_scan_swap.sha: STAMP_WORDS = $(FLOW_WORDS)
+$(FLOW_BUILD)/2_scan_swap.odb: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_BUILD)/2_scan_swap.sha
+	$(FLOW_ENV) $(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(FLOW_BUILD)/2_scan_swap.log
+
+$(FLOW_BUILD)/3_pdn.sha: STAMP_FILES = $(FLOW_COMMON) flow/pdn.tcl
+$(FLOW_BUILD)/3_pdn.sha: STAMP_WORDS = $(FLOW_WORDS)
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_scan_swap.odb $(FLOW_BUILD)/3_pdn.sha
+	$(FLOW_ENV) $(LAYOUT) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/3_pdn.log
+
+$(FLOW_BUILD)/4_1_place.sha: STAMP_FILES = $(FLOW_COMMON) flow/place.tcl
+$(FLOW_BUILD)/4_1_place.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_PLACE_DENSITY)
+$(FLOW_BUILD)/4_1_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_BUILD)/4_1_place.sha
+	$(FLOW_ENV) $(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/4_1_place.log
+
+$(FLOW_BUILD)/4_2_spares.sha: STAMP_FILES = $(FLOW_COMMON) flow/spares.tcl
+$(FLOW_BUILD)/4_2_spares.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_SPARE_PITCH)
+$(FLOW_BUILD)/4_2_spares.odb: $(FLOW_BUILD)/4_1_place.odb $(FLOW_BUILD)/4_2_spares.sha
+	$(FLOW_ENV) $(LAYOUT) flow/spares.tcl 2>&1 | tee $(FLOW_BUILD)/4_2_spares.log
+
+$(FLOW_BUILD)/4_3_scan_stitch.sha: STAMP_FILES = $(FLOW_COMMON) flow/scan_stitch.tcl
+$(FLOW_BUILD)/4_3_scan_stitch.sha: STAMP_WORDS = $(FLOW_WORDS)
+$(FLOW_BUILD)/4_3_scan_stitch.odb: $(FLOW_BUILD)/4_2_spares.odb $(FLOW_BUILD)/4_3_scan_stitch.sha
+	$(FLOW_ENV) $(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_BUILD)/4_3_scan_stitch.log
+
+$(FLOW_BUILD)/4_place.sha: STAMP_FILES = $(FLOW_COMMON) flow/detail_place.tcl
+$(FLOW_BUILD)/4_place.sha: STAMP_WORDS = $(FLOW_WORDS)
+$(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/4_place.v &: \
+    $(FLOW_BUILD)/4_3_scan_stitch.odb $(FLOW_BUILD)/4_place.sha
+	$(FLOW_ENV) $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(FLOW_BUILD)/4_place.log
+
+$(FLOW_BUILD)/4_place.png: $(FLOW_BUILD)/4_place.def flow/image.tcl
+	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$@ $(FLOW_IMAGE) flow/image.tcl > $(FLOW_BUILD)/4_place_image.log 2>&1
+
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+
+place: $(FLOW_PLACED) $(FLOW_BUILD)/4_place.png
+
+place-image: $(FLOW_BUILD)/4_place.png
+
+# FLOORPLAN CHECK
+# Holds the placed design to the floorplan, pin, scan, layer and spare rules
+check-floorplan: $(FLOW_PLACED)
+	$(FLOW_ENV) timeout 900 $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/check_floorplan.log
+
+# The same check on a spare lattice of 200 um from the same global placement must end with 1 on coverage
+FLOW_BAD := $(FLOW_BUILD)/coarse_spares
+FLOW_BAD_ENV = $(FLOW_ENV) FLOW_BUILD=$(FLOW_BAD) FLOW_SPARE_PITCH=200
+check-floorplan-bad: $(FLOW_BUILD)/4_1_place.odb
+	rm -rf $(FLOW_BAD)
+	mkdir -p $(FLOW_BAD)
+	cp $< $(FLOW_BAD)/
+	for stage in spares scan_stitch detail_place; do \
+	  $(FLOW_BAD_ENV) $(LAYOUT) flow/$$stage.tcl > $(FLOW_BAD)/$$stage.log 2>&1 || { tail -20 $(FLOW_BAD)/$$stage.log; exit 1; }; \
+	done
+	status=0; $(FLOW_BAD_ENV) timeout 900 $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_BAD)/check.out 2>&1 || status=$$?; \
+	grep '^FAIL\|^CHECK' $(FLOW_BAD)/check.out; \
+	test $$status -eq 1 && grep -q '^FAIL spare_coverage' $(FLOW_BAD)/check.out
