@@ -1,9 +1,10 @@
 THREADS := 4
 
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The flow platform's copies of the kit's views, which layout and sign-off read too
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
-SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
+LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef
 
 PYTHON := python3
 TCLSH := tclsh
