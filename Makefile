@@ -69,6 +69,7 @@ early: $(EARLY_INPUT)
 
 # MODELS
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C formal
 
 # TESTBENCH
@@ -90,7 +91,7 @@ bench:
 # CONTINUOUS INTEGRATION
 CI_CHECKS ?= lock,design,bench
 # Targets of the project's own checks
-CI_TARGETS ?=
+CI_TARGETS ?= check-floorplan check-floorplan-bad
 
 ci:
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --only $(CI_CHECKS)
@@ -98,6 +99,7 @@ ci:
 	$(MAKE) eq EQ_NETLIST=$(or $(FLOW_PLACED_NETLIST),$(SYNTH_NETLIST))
 	$(MAKE) early EARLY_INPUT=$(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 	$(if $(CI_TARGETS),$(MAKE) $(CI_TARGETS))
+	@echo "ci: $(words sign-off flow eq early $(CI_TARGETS)) passed, 0 failed"
 
 # SIGN-OFF
 # Every level is rebuilt first. The targets of the project's own checks follow the command.

@@ -133,7 +133,7 @@ proc tie_inputs {prefix iterms role master_name pin x y orient} {
   foreach iterm $iterms {
     if {$count % $tie_fanout == 0} {
       set tie [make_cell ${prefix}_$role[expr {$count / $tie_fanout}] $master_name $x $y $orient]
-      set net [odb::dbNet_create $block [$tie getName]]
+      set net [odb::dbNet_create $block "[$tie getName]_net"]
       [$tie findITerm $pin] connect $net
       lappend ties $tie
       set x [expr {$x + [[$tie getMaster] getWidth] / double($dbu)}]

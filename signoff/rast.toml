@@ -1,10 +1,13 @@
 include = "signoff/rast.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/synth/rast.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
