@@ -27,6 +27,28 @@ from = ["rst_acq_n", "rst_disp_n"]
 modes = ["func"]
 reason = "outside reset pins, released through two-stage reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.release_gray"]
+reason = "FIFO pointers in Gray code, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_acq_reset.released", "u_disp_reset.released"]
+reason = "each domain's reset state taken into the other domain as a level request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_row[*].row_data"]
+to = ["u_fifo.out_data", "u_fifo.out_last", "u_fifo.out_reply"]
+reason = "FIFO rows are read only below the synchronized write pointer, and stay still until the read pointer passes them"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rec_data[16]", "rec_data[24]", "rec_data[48]"]
+reason = "bit 0 of a sample lies below the row resolution (row = sample[7:1]), and no header field uses bits 16, 24 and 48"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
