@@ -281,3 +281,93 @@ patched RTL in ``eco/`` and signed off to the base limits with ``signoff/rast_b.
   so no saturation is missed. The flag is read in ``STATUS`` bit 8, which the base drives from a tie
   cell so that its read path survives synthesis. The base places a dense spare cluster of at least
   70 gate equivalents and a few spare flops beside the hub for it.
+
+Floorplan
+---------
+
+The die is an L: a square bounding box with its northeast quarter cut out, where the acquisition
+controller sits. Utilization counts standard cells and SRAMs over the L core, as the placer does.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - SRAM area, eight macros
+     - 2,111,569 um2
+     - 784.48 x 336.46 um each
+   * - Standard cells after the scan swap
+     - 787,836 um2
+     - depth-7 netlist, flops counted as their scan twins
+   * - Spare cells
+     - 43,331 um2
+     - 5.5% of the cells, from the first placement's 120 um lattice
+   * - L core at 53%
+     - 5,552,332 um2
+     - (cells + spares + SRAMs) / 0.53
+   * - Bounding box
+     - 2,750.40 x 2,750.40 um
+     - side S from (S - 2 mx)(S - 2 my) - S^2/4 = core, with a margin of 21 sites and 3 rows
+   * - Notch
+     - 1,375.2 x 1,375.2 um
+     - northeast quarter
+
+The floorplan stage prints these figures (``build/flow/1_floorplan.log``), and
+``scripts/check_floorplan.tcl`` holds the placed design to 53% (0.5 points below to 1.5 above,
+since placement repair adds buffers after the core is sized).
+
+SRAMs and channels
+~~~~~~~~~~~~~~~~~~
+
+All SRAMs stand in facing pairs, the lower one flipped (FS) and the upper one upright (N), so that
+both pin edges face a channel of 181 um (the 180 um plan rounded up to the row grid). The channel
+holds the two banks' pipelines and coalescers. No SRAM is rotated.
+
+- Pair 0 (banks 0 and 1) stands at the south end of the west column, pairs 2 and 3 above it. The
+  three pairs take 2,592 um of the 2,728 um core height. Their channels open east onto the logic
+  band.
+- Pair 1 (banks 2 and 3) stands in the southeast arm against the east edge, with its channel
+  opening west. The return tree joins pairs 0 and 1, and pairs 2 and 3, before the hub, so the
+  pairs that share a tree level are placed near each other and near the hub.
+- The backs of stacked pairs face each other across a strip that no pin reaches. It is blocked for
+  placement.
+- The logic band runs along the notch's west edge and down the middle of the south half. The front
+  end sits at the inner corner beside the record pins, and the readout hub, FIFO and ``clk_disp``
+  logic at the middle of the south edge.
+
+Pins
+~~~~
+
+``rec_*``, ``clk_acq`` and ``rst_acq_n`` take the two inner edges of the notch, outward from the
+inner corner. ``out_*``, ``clk_disp``, ``rst_disp_n`` and ``scan_*`` take the south edge around its
+middle. Pins are six tracks apart.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails run under TopMetal1 straps (2.2 um wide, 75.6 um pitch), which are the block's supply
+pins. Over each SRAM, Metal5 straps (2.0 um at 20 um pitch) cross its Metal4 supply pins ``VDD!``,
+``VDDARRAY!`` and ``VSS!``. ``VDD!`` reaches only 38.8 um in from the pin edge, so the 20 um pitch
+puts a VDD strap over it in either orientation. TopMetal2 is left to the chip.
+
+Read path
+~~~~~~~~~
+
+The SRAM's read access at the slow corner is at most 7.44 ns. With the 5% late derate (7.81 ns),
+0.3 ns of setup uncertainty and about 0.1 ns of capture setup, DOUT reaches its capture flops with
+about 1.8 ns to spare, and the SRAM clock taken 0.5 ns early adds to that. The capture flops stand
+at the pin edge, so the wire is short.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups (4-input NAND and NOR, AND-OR, inverters and one scan flop, inputs tied) lie on a
+lattice of 120 um over the standard-cell rows. The farthest point of a square of the lattice is
+120 / sqrt(2) = 84.9 um from a group, which leaves about 15 um for legalization against the 100 um
+rule. The first placement measured 87.6 um at worst (``runs/place-first.rst``). A cluster of at
+least 70 gate equivalents and six flops stands beside the readout hub for the saturation flag of the
+B stepping. Spares come to 4.8% of the standard-cell area, inside the 53%.
