@@ -185,9 +185,11 @@ module rast_ingest #(
 
   assign ratio_write = head_valid & is_write & (register_address == ADDRESS_RATIO);
 
+  // The gate stays open in reset, so the reset value is also taken on a clock edge and does not rest on the
+  // reset's falling edge alone
   rast_clock_gate u_ratio_gate (
     .clk       (clk),
-    .enable    (ratio_write),
+    .enable    (ratio_write | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (ratio_clk)
   );

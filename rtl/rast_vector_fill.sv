@@ -32,9 +32,10 @@ module rast_vector_fill (
   assign hold = span_valid & !span_ready;
   assign load = column_valid & !hold;
 
+  // Open in reset, as the reset value must not rest on the reset's falling edge alone
   rast_clock_gate u_span_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (load | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (span_clk)
   );
