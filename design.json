@@ -18,27 +18,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_acq", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_disp", "period_ns": 13.333, "target_ns": 13.333}
+    {
+      "port": "clk_acq",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_disp",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
   ],
-  "reset": {"port": "rst_acq_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_acq_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_disp_n", "active": "low", "sync": false}
+    {
+      "port": "rst_disp_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rast_tb",
-    "files": ["model/rast_model.sv", "tb/rast_tb.sv"],
+    "files": [
+      "model/rast_model.sv",
+      "tb/rast_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=records +seed=1",
+      "+test=merge +seed=2",
+      "+test=sweep_stream +seed=3",
+      "+test=acq_reset +seed=4",
+      "+test=disp_reset +seed=5",
+      "+test=both_reset +seed=6",
+      "+test=murphi",
+      "+test=random +seed=7"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rast_model.sv",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/stages.mk", "sdc": ["constraints/rast_func.sdc"]},
-  "goal": {"figure": "bench_sustained_columns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/stages.mk",
+    "sdc": [
+      "constraints/rast_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_columns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
