@@ -89,7 +89,7 @@ bench:
 	done
 
 # CONTINUOUS INTEGRATION
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 # Targets of the project's own checks
 CI_TARGETS ?= check-floorplan check-floorplan-bad
 
