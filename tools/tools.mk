@@ -50,3 +50,9 @@ SIMULATE = poppy sim $(BENCH_FILES) -nospecify --threads $(THREADS) --top $(BENC
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_FLAGS := -j $(THREADS)
+
+# PROJECT CHECKS
+# $(call simulate_check,TOP,FILES,INCLUDE_DIR,PLUSARGS) runs a bench at zero delay in four states, with the SRAM
+# model's functional view, and exits 1 on $error or $fatal
+simulate_check = poppy sim -nospecify --threads $(THREADS) --seed 1 -DFUNCTIONAL --top $(1) \
+  $(if $(3),+incdir+$(3)) $(2) $(4)
