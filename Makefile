@@ -44,6 +44,7 @@ synth: $(SYNTH_NETLIST)
 # The flow's stages take SYNTH_NETLIST and set FLOW_PLACED (global placement with scan stitched), FLOW_PLACED_NETLIST,
 # FLOW_PLACED_DEF, FLOW_FINAL (the last stage) and FLOW_BUILD_DIRS
 -include flow/stages.mk
+-include scripts/checks.mk
 
 # EQUIVALENCE
 # make eq EQ_NETLIST=... proves a later netlist of the flow, whose scan outputs the chains drive
@@ -91,7 +92,7 @@ bench:
 # CONTINUOUS INTEGRATION
 CI_CHECKS ?= lock,design,bench,mutants
 # Targets of the project's own checks
-CI_TARGETS ?= check-floorplan check-floorplan-bad
+CI_TARGETS ?= check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
 
 ci:
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --only $(CI_CHECKS)
@@ -103,11 +104,11 @@ ci:
 
 # SIGN-OFF
 # Every level is rebuilt first. The targets of the project's own checks follow the command.
-SIGNOFF_TARGETS ?=
+SIGNOFF_TARGETS ?= check-floorplan check-scan check-reset-x
 
 signoff: $(SYNTH_NETLIST) $(FLOW_FINAL)
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 	$(if $(SIGNOFF_TARGETS),$(MAKE) $(SIGNOFF_TARGETS))
 
 clean:
-	rm -rf build/synth build/eq build/bench build/signoff-early $(FLOW_BUILD_DIRS)
+	rm -rf build/synth build/eq build/bench build/signoff-early build/checks $(FLOW_BUILD_DIRS)

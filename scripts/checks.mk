@@ -1,0 +1,79 @@
+CHECK_BUILD := build/checks
+# The placed netlist unless given, such as CHECK_NETLIST=build/flow/final.v for the routed one
+CHECK_NETLIST ?= $(FLOW_PLACED_NETLIST)
+CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+CHECK_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MODELS := $(CHECK_LIBRARY)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(CHECK_LIBRARY)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(CHECK_LIBRARY)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CHECK_LIBRARY)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+CHECK_TIMEOUT := timeout 600
+
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-bad
+
+# SCAN SHIFT
+# Every chain of the netlist shifted as the chain list gives it
+CHECK_SCAN := $(CHECK_BUILD)/scan
+CHECK_SCAN_FILES = $(CHECK_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv
+check-scan: $(CHECK_NETLIST)
+	test -f "$(CHECK_NETLIST)"
+	mkdir -p $(CHECK_SCAN)
+	$(TCLSH) scripts/scan_chains.tcl $(CHECK_CHAINS) $(CHECK_SCAN)/scan_chains.svh
+	$(CHECK_TIMEOUT) $(call simulate_check,scan_shift_tb,$(CHECK_SCAN_FILES),$(CHECK_SCAN)) \
+	  > $(CHECK_SCAN)/shift.log 2>&1 || { tail -20 $(CHECK_SCAN)/shift.log; exit 1; }
+	grep '^SCAN PASS' $(CHECK_SCAN)/shift.log
+
+# A copy of the netlist in which flop 100 of chain 1 and flop 300 of chain 2 take each other's scan input must fail
+CHECK_SCAN_BAD := $(CHECK_BUILD)/scan_bad
+CHECK_SWAP := 1 100 2 300
+CHECK_SWAPPED := $(CHECK_SCAN_BAD)/swapped.v
+CHECK_SWAPPED_FILES := $(CHECK_MODELS) $(CHECK_SWAPPED) scripts/scan_shift_tb.sv
+check-scan-bad: $(CHECK_NETLIST)
+	test -f "$(CHECK_NETLIST)"
+	rm -rf $(CHECK_SCAN_BAD)
+	mkdir -p $(CHECK_SCAN_BAD)
+	$(TCLSH) scripts/scan_chains.tcl $(CHECK_CHAINS) $(CHECK_SCAN_BAD)/scan_chains.svh
+	$(TCLSH) scripts/scan_swap.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_SWAPPED) $(CHECK_SWAP)
+	status=0; \
+	$(CHECK_TIMEOUT) $(call simulate_check,scan_shift_tb,$(CHECK_SWAPPED_FILES),$(CHECK_SCAN_BAD)) \
+	  > $(CHECK_SCAN_BAD)/shift.log 2>&1 || status=$$?; \
+	grep '^SCAN' $(CHECK_SCAN_BAD)/shift.log; \
+	test $$status -eq 1 && grep -q '^SCAN-ERROR: chain 1 measures' $(CHECK_SCAN_BAD)/shift.log \
+	  && grep -q '^SCAN-ERROR: chain 2 measures' $(CHECK_SCAN_BAD)/shift.log
+
+# UNKNOWN OUTPUTS AFTER RESET
+# Both resets together, then each alone, from an all-X start
+CHECK_RESET_TESTS := both acq disp
+
+# $(call check_reset,FOLDER,FILES)
+define check_reset
+	mkdir -p $(1)
+	for test in $(CHECK_RESET_TESTS); do \
+	  $(CHECK_TIMEOUT) $(call simulate_check,xcheck_tb,$(CHECK_MODELS) $(2) scripts/xcheck_tb.sv,,+test=$$test) \
+	    > $(1)/$$test.log 2>&1 || { tail -20 $(1)/$$test.log; exit 1; }; \
+	  grep '^XCHECK PASS' $(1)/$$test.log || exit 1; \
+	done
+endef
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl:
+	$(call check_reset,$(CHECK_BUILD)/reset_rtl,$(RTL_FILES))
+
+check-reset-x-netlist: $(CHECK_NETLIST)
+	test -f "$(CHECK_NETLIST)"
+	$(call check_reset,$(CHECK_BUILD)/reset_netlist,$(CHECK_NETLIST))
+
+# A copy of the RTL whose display reset never reaches its synchronizer must fail
+CHECK_CUT := $(CHECK_BUILD)/reset_cut
+CHECK_CUT_FILES = $(patsubst rtl/rast.sv,$(CHECK_CUT)/rast.sv,$(RTL_FILES))
+check-reset-x-bad:
+	rm -rf $(CHECK_CUT)
+	mkdir -p $(CHECK_CUT)
+	sed -e "s/\.rst_in_n  (rst_disp_n)/.rst_in_n  (1'b1)/" rtl/rast.sv > $(CHECK_CUT)/rast.sv
+	! cmp -s rtl/rast.sv $(CHECK_CUT)/rast.sv
+	status=0; \
+	$(CHECK_TIMEOUT) $(call simulate_check,xcheck_tb,$(CHECK_MODELS) $(CHECK_CUT_FILES) scripts/xcheck_tb.sv,,+test=both) \
+	  > $(CHECK_CUT)/both.log 2>&1 || status=$$?; \
+	grep '^XCHECK' $(CHECK_CUT)/both.log; \
+	test $$status -eq 1 && grep -q '^XCHECK-ERROR: .* is X' $(CHECK_CUT)/both.log
