@@ -23,7 +23,7 @@ proc serpentine {insts} {
     lappend keyed [list $stripe [expr {$stripe % 2 ? -$x : $x}] $inst]
   }
   set order {}
-  foreach item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend order [lindex $item 2]
   }
   return $order
