@@ -16,9 +16,30 @@ FLOW_PLACE_DENSITY := 0.6
 # SPARES
 FLOW_SPARE_PITCH := 120
 
+# CLOCK TREE
+# The SRAM clocks lead the bank registers so that the read access fits the cycle and the SRAM inputs keep their hold
+FLOW_CTS_CLUSTER := 8
+FLOW_CTS_DIAMETER := 120
+FLOW_CTS_MAX_SKEW := 0.15
+FLOW_SRAM_CLOCK_LEAD := 0.5
+FLOW_SRAM_CLOCK_TOLERANCE := 0.15
+FLOW_SRAM_TAP_REACH := 400
+FLOW_SETUP_MARGIN := 0.05
+FLOW_HOLD_MARGIN := 0.1
+
+# ROUTING
+# Routing runs repeat exactly only at a fixed thread count
+FLOW_THREADS := 8
+FLOW_ROUTE_TIME_LIMIT := 5400
+
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_UTILIZATION=$(FLOW_UTILIZATION) FLOW_SPARE_PCT=$(FLOW_SPARE_PCT) FLOW_MACRO_HALO=$(FLOW_MACRO_HALO) \
-  FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_SPARE_PITCH=$(FLOW_SPARE_PITCH)
+  FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_SPARE_PITCH=$(FLOW_SPARE_PITCH) \
+  FLOW_CTS_CLUSTER=$(FLOW_CTS_CLUSTER) FLOW_CTS_DIAMETER=$(FLOW_CTS_DIAMETER) FLOW_CTS_MAX_SKEW=$(FLOW_CTS_MAX_SKEW) \
+  FLOW_SRAM_CLOCK_LEAD=$(FLOW_SRAM_CLOCK_LEAD) FLOW_SRAM_CLOCK_TOLERANCE=$(FLOW_SRAM_CLOCK_TOLERANCE) \
+  FLOW_SRAM_TAP_REACH=$(FLOW_SRAM_TAP_REACH) \
+  FLOW_SETUP_MARGIN=$(FLOW_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_ROUTE_TIME_LIMIT=$(FLOW_ROUTE_TIME_LIMIT)
 FLOW_WORDS = $(FLOW_SDC) $(FLOW_SIGNAL_LAYERS) $(LAYOUT)
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 
@@ -28,10 +49,14 @@ FLOW_IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(
 FLOW_PLACED := $(FLOW_BUILD)/4_place.odb
 FLOW_PLACED_NETLIST := $(FLOW_BUILD)/4_place.v
 FLOW_PLACED_DEF := $(FLOW_BUILD)/4_place.def
-FLOW_FINAL := $(FLOW_PLACED)
+FLOW_FINAL := $(FLOW_BUILD)/final.odb
+FLOW_FINAL_DEF := $(FLOW_BUILD)/final.def
+FLOW_FINAL_NETLIST := $(FLOW_BUILD)/final.v
+FLOW_FINAL_GDS := $(FLOW_BUILD)/final.gds
 FLOW_BUILD_DIRS := $(FLOW_BUILD)
 
-.PHONY: floorplan place place-image check-floorplan check-floorplan-bad
+.PHONY: floorplan place place-image check-floorplan check-floorplan-bad cts global-route route final gds \
+  layout-image clock-report clock-report-bad
 
 # STAGES
 # Each stage reads the database of the one before and writes its own, so a change restarts at the stage it touches
@@ -99,3 +124,65 @@ check-floorplan-bad: $(FLOW_BUILD)/4_1_place.odb
 	status=0; $(FLOW_BAD_ENV) timeout 900 $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_BAD)/check.out 2>&1 || status=$$?; \
 	grep '^FAIL\|^CHECK' $(FLOW_BAD)/check.out; \
 	test $$status -eq 1 && grep -q '^FAIL spare_coverage' $(FLOW_BAD)/check.out
+
+# CLOCK TREE AND ROUTING
+FLOW_ROUTE_COMMON := $(FLOW_COMMON) flow/report.tcl
+FLOW_CTS_WORDS := $(FLOW_CTS_CLUSTER) $(FLOW_CTS_DIAMETER) $(FLOW_CTS_MAX_SKEW) $(FLOW_SRAM_CLOCK_LEAD) \
+  $(FLOW_SRAM_CLOCK_TOLERANCE) $(FLOW_SRAM_TAP_REACH) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_THREADS)
+
+$(FLOW_BUILD)/5_cts.sha: STAMP_FILES = $(FLOW_ROUTE_COMMON) flow/cts.tcl
+$(FLOW_BUILD)/5_cts.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_CTS_WORDS)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/5_cts.sha
+	$(FLOW_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/5_cts.log
+
+$(FLOW_BUILD)/6_grt.sha: STAMP_FILES = $(FLOW_ROUTE_COMMON) flow/global_route.tcl
+$(FLOW_BUILD)/6_grt.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_THREADS)
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/6_grt.sha
+	$(FLOW_ENV) $(LAYOUT) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/6_grt.log
+
+$(FLOW_BUILD)/7_route.sha: STAMP_FILES = $(FLOW_ROUTE_COMMON) flow/detail_route.tcl
+$(FLOW_BUILD)/7_route.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_THREADS) $(FLOW_ROUTE_TIME_LIMIT)
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_grt.odb $(FLOW_BUILD)/7_route.sha
+	$(FLOW_ENV) $(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/7_route.log
+
+$(FLOW_BUILD)/final.sha: STAMP_FILES = $(FLOW_ROUTE_COMMON) flow/finish.tcl
+$(FLOW_BUILD)/final.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_THREADS)
+$(FLOW_FINAL) $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) &: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/final.sha
+	$(FLOW_ENV) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/final.log
+
+# The cells' and the SRAMs' layouts are taken where the flow platform keeps them, beside the LEFs the layout was made
+# with
+FLOW_GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds
+KLAYOUT := klayout
+$(FLOW_FINAL_GDS): $(FLOW_FINAL_DEF) flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW_FINAL_DEF) -rd gds_file=$@ -rd tech=$(KIT)/sg13g2.lyt \
+	  -rd lefs="$(LEFS)" -rd cells="$(FLOW_GDS_CELLS)" 2>&1 | tee $(FLOW_BUILD)/final_gds.log
+
+cts: $(FLOW_BUILD)/5_cts.odb
+
+global-route: $(FLOW_BUILD)/6_grt.odb
+
+route: $(FLOW_BUILD)/7_route.odb
+
+final: $(FLOW_FINAL)
+
+gds: $(FLOW_FINAL_GDS)
+
+# LAYOUT PICTURE
+layout-image: $(FLOW_FINAL_GDS) flow/layout_image.py
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd gds=$< -rd layers=$(KIT)/sg13g2.lyp -rd png=doc/layout.png
+
+# CLOCK REPORT
+# Skew and insertion delay of each clock at each corner, behind the tree and on the routed block
+FLOW_CLOCK_STAGE ?= final
+clock-report: $(FLOW_BUILD)/$(FLOW_CLOCK_STAGE).odb scripts/clock_report.tcl
+	for corner in slow fast; do \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_CLOCK_STAGE=$(FLOW_CLOCK_STAGE) FLOW_CLOCK_CORNER=$$corner \
+	    timeout 900 $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/clock_report_$(FLOW_CLOCK_STAGE)_$$corner.log; \
+	done
+
+# The same report on the placed design, which has no tree, must end with 1
+clock-report-bad: $(FLOW_PLACED)
+	status=0; FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_CLOCK_STAGE=4_place FLOW_CLOCK_CORNER=slow \
+	  timeout 900 $(LAYOUT) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log 2>&1 || status=$$?; \
+	grep '^CLOCK-ERROR' $(FLOW_BUILD)/clock_report_bad.log; test $$status -eq 1
