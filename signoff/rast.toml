@@ -1,4 +1,4 @@
-include = "signoff/rast.limits.toml"
+include = ["signoff/rast.limits.toml", "signoff/rast_power.toml"]
 design = "design.json"
 
 [vars]
