@@ -186,3 +186,55 @@ clock-report-bad: $(FLOW_PLACED)
 	status=0; FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_CLOCK_STAGE=4_place FLOW_CLOCK_CORNER=slow \
 	  timeout 900 $(LAYOUT) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report_bad.log 2>&1 || status=$$?; \
 	grep '^CLOCK-ERROR' $(FLOW_BUILD)/clock_report_bad.log; test $$status -eq 1
+
+# HAND-OFF VIEWS
+# The views of the routed block for chip integration, read from the final database
+HANDOFF_BUILD := build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_ENV = FLOW_BUILD=$(FLOW_BUILD) HANDOFF_BUILD=$(HANDOFF_BUILD)
+HANDOFF_SDC := $(HANDOFF_BUILD)/rast_func.sdc $(HANDOFF_BUILD)/rast_shift.sdc
+HANDOFF_VIEWS := $(HANDOFF_BUILD)/rast.lef $(HANDOFF_BUILD)/rast.v $(HANDOFF_BUILD)/rast.gds $(HANDOFF_SDC) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/rast_$(corner).lib $(HANDOFF_BUILD)/rast_$(corner).spef)
+FLOW_BUILD_DIRS += $(HANDOFF_BUILD)
+
+.PHONY: handoff handoff-check-bad
+
+$(HANDOFF_SDC) $(HANDOFF_BUILD)/rast_model.sdc &: $(SDC_FILES) flow/handoff.tcl
+	mkdir -p $(HANDOFF_BUILD)
+	$(HANDOFF_ENV) HANDOFF_STEP=constraints $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/constraints.log
+
+$(HANDOFF_BUILD)/rast.lef: $(FLOW_FINAL) flow/handoff.tcl flow/lef_outline.py
+	mkdir -p $(HANDOFF_BUILD)
+	$(HANDOFF_ENV) HANDOFF_STEP=abstract $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/abstract.log
+	$(PYTHON) flow/lef_outline.py $@
+
+# One session a corner, with only that corner's libraries loaded
+$(HANDOFF_BUILD)/rast_%.lib $(HANDOFF_BUILD)/rast_%.spef: $(FLOW_FINAL) $(HANDOFF_BUILD)/rast_model.sdc flow/handoff.tcl
+	$(HANDOFF_ENV) HANDOFF_STEP=$* $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/$*.log
+
+# The routed netlist as the flow wrote it, without fill cells or supply pins, like the kit's cell models
+$(HANDOFF_BUILD)/rast.v: $(FLOW_FINAL_NETLIST)
+	mkdir -p $(HANDOFF_BUILD)
+	cp $< $@
+
+$(HANDOFF_BUILD)/rast.gds: $(FLOW_FINAL_GDS)
+	mkdir -p $(HANDOFF_BUILD)
+	cp $< $@
+
+$(HANDOFF_BUILD)/check.log: $(HANDOFF_VIEWS) flow/handoff.tcl
+	$(HANDOFF_ENV) HANDOFF_STEP=check $(LAYOUT) flow/handoff.tcl 2>&1 | tee $@
+
+handoff: $(HANDOFF_BUILD)/check.log
+
+# The same check on the views with the LEF cut short must end with 1
+HANDOFF_BAD := $(HANDOFF_BUILD)/truncated
+handoff-check-bad: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	for view in $(notdir $(HANDOFF_VIEWS)); do ln -s ../$$view $(HANDOFF_BAD)/$$view; done
+	rm $(HANDOFF_BAD)/rast.lef
+	head -n 1000 $(HANDOFF_BUILD)/rast.lef > $(HANDOFF_BAD)/rast.lef
+	status=0; FLOW_BUILD=$(FLOW_BUILD) HANDOFF_BUILD=$(HANDOFF_BAD) HANDOFF_STEP=check $(LAYOUT) flow/handoff.tcl \
+	  > $(HANDOFF_BAD)/check.log 2>&1 || status=$$?; \
+	grep '^HANDOFF-ERROR' $(HANDOFF_BAD)/check.log; \
+	test $$status -eq 1 && grep -q '^HANDOFF-ERROR: .*/rast.lef holds no whole macro rast' $(HANDOFF_BAD)/check.log
