@@ -98,3 +98,65 @@ Spare groups lie on a 120 um lattice over the standard-cell rows, with a cluster
 gate equivalents and six flops beside the readout hub. Every standard cell has a group within
 100 um. The flow writes the spare-cell map, one cell a line with its place, to
 ``build/flow/spare_map.txt``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block to ``build/handoff/`` and checks that the LEF's
+pins equal the netlist's ports and that every timing model lists every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``rast.gds``
+     - The flow's stream, with the kit's cells and the SRAMs.
+   * - Abstract
+     - ``rast.lef``
+     - Bounding box with an OVERLAP polygon of the L. The notch is free on every layer.
+       Signal pins: 122 on Metal2, 35 on Metal3.
+   * - Netlist
+     - ``rast.v``
+     - Routed netlist without fill cells and without supply pins.
+   * - Timing models
+     - ``rast_slow.lib``, ``rast_typ.lib``, ``rast_fast.lib``
+     - Functional mode only, clock insertion included. Early and late arcs differ by about 1 ps,
+       so the chip must apply its own 5% derates to the block.
+   * - Parasitics
+     - ``rast_slow.spef``, ``rast_typ.spef``, ``rast_fast.spef``
+     - The platform's RC rules hold one nominal model, so all three carry nominal RC. Sign-off
+       times the slow corner at 1.12 times that capacitance and the fast corner at 0.88.
+   * - Constraints
+     - ``rast_func.sdc``, ``rast_shift.sdc``
+     - The project's constraints with their sourced parts inlined. They still source the
+       sign-off command's helper for ``at_mean_arrival``.
+
+.. list-table:: Timing model figures (10 fF load, ns)
+   :header-rows: 1
+
+   * - Figure
+     - slow
+     - typ
+     - fast
+   * - ``rec_ready`` clock to output, rise
+     - 2.152
+     - 1.379
+     - 0.936
+   * - ``out_valid`` clock to output, rise
+     - 1.492
+     - 0.942
+     - 0.624
+   * - ``rec_data[0]`` hold
+     - 0.942
+     - 0.625
+     - 0.433
+   * - ``clk_acq`` latency, max and min
+     - 1.654, 1.030
+     - 1.062, 0.662
+     - 0.718, 0.456
+
+The spread of ``clk_acq`` latency comes from the SRAM clocks, which lead the bank registers by
+about 0.5 ns at the slow corner on purpose.
