@@ -59,7 +59,9 @@
       "+test=disp_reset +seed=5",
       "+test=both_reset +seed=6",
       "+test=murphi",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=tall_spans +seed=8",
+      "+test=short_stream +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

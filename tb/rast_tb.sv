@@ -803,6 +803,8 @@ module rast_tb;
 
   // Samples of one record into sample_buffer. Band columns cover exactly span_min to span_max
   // rows after the join, because each column's last sample lies inside the next column's band.
+  // The band moves by up to 12 rows a column, so records of more than one column need a span_min
+  // of 13 or more for neighbouring bands to overlap.
   function automatic void make_samples(int columns, int ratio_n, int shape, int span_min, int span_max);
     int low[$];
     int high[$];
@@ -1567,6 +1569,148 @@ module rast_tb;
     wait_idle();
   endtask
 
+  // TALL SPANS
+  // At N = 16 a span over 57 rows sends two words to some banks, so the banks run out of credits,
+  // and the expander and the front end then hold for many cycles.
+  task automatic tall_feeder(int span_min);
+    while (streaming) begin
+      if (beat_queue.size() < 200) begin
+        make_record(stim_rng.range(0, COLUMNS - 1), stim_rng.range(16, 160), SHAPE_BAND, span_min, 128);
+        queue_record_beats();
+      end
+      @(posedge clk_acq);
+    end
+  endtask
+
+  task automatic tall_phase(string label, int shape, int span_min);
+    longint stalls_before;
+    longint cycles_before;
+    stalls_before = stall_cycles;
+    cycles_before = sustained_cycles;
+    make_record(0, COLUMNS, shape, span_min, 128);
+    record_beats[1].window_open = 1;
+    record_beats[record_beats.size() - 1].window_close = 1;
+    queue_record_beats();
+    wait_beats();
+    $display("%s: %0d cycles, %0d columns, %0d stalled cycles", label, sustained_cycles - cycles_before,
+             sustained_columns, stall_cycles - stalls_before);
+    // one read-modify-write per bank every two cycles cannot keep up with most of these spans
+    if (stall_cycles - stalls_before < longint'(COLUMNS / 4))
+      fail($sformatf("bench: %s held the record port for only %0d cycles", label, stall_cycles - stalls_before));
+  endtask
+
+  // One-column record with every sample in rows low to high, both of them reached
+  function automatic void queue_band_column(int column, int low, int high);
+    bit [63:0] data;
+    int position;
+    queue_header(header_record_start(column));
+    position = 0;
+    for (int b = 0; b < (gen_ratio + 7) / 8; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        data[8*i +: 8] = sample_of((position == 0) ? low : (position == 1) ? high : stim_rng.range(low, high));
+        position++;
+      end
+      beat_queue.push_back(beat_of(1'b0, data));
+    end
+  endfunction
+
+  task automatic test_tall_spans();
+    int column;
+    int hot;
+    int low;
+    int high;
+    power_on();
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+
+    // back to back with the readout idle
+    tall_phase("full height at N = 16", SHAPE_FULL, 128);
+    tall_phase("100 to 128 rows at N = 16", SHAPE_BAND, 100);
+    queue_ratio(17);
+    tall_phase("100 to 128 rows at N = 17", SHAPE_BAND, 100);
+    queue_ratio(16);
+    tall_phase("58 to 128 rows at N = 16", SHAPE_BAND, 58);
+    queue_sweep();
+    wait_idle();
+
+    // A burst fills every coalescer entry, then one word of each bank is hit again and again.
+    // Its entry is often one of the last taken, and it keeps being issued alone once the entries
+    // below it have drained, so the issue order wraps past it.
+    for (int k = 0; k < 40; k++) begin
+      column = stim_rng.range(0, COLUMNS - 1);
+      queue_record(column, stim_rng.range(8, 40), SHAPE_FULL);
+      hot = (column + stim_rng.range(0, 60)) % COLUMNS;
+      low = stim_rng.range(0, ROWS - 20);
+      high = clamp(low + stim_rng.range(19, 56), 0, ROWS - 1);
+      for (int r = 0; r < 30; r++)
+        queue_band_column(hot, low, high);
+    end
+    wait_beats(50000);
+    start_sweep(50000);
+    wait_sweep(30000);
+    wait_idle();
+
+    // while a sweep takes the bank ports
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    streaming = 1;
+    fork
+      tall_feeder(100);
+    join_none
+    wait_acq(200);
+    start_sweep();
+    wait_sweep();
+    streaming = 0;
+    wait_acq(2);
+
+    wait_idle();
+    ready_mode = READY_HIGH;
+    queue_sweep();
+    wait_idle();
+  endtask
+
+  // SHORT RECORDS STREAMING
+  // Records restarting at one column send each bank its words at the same addresses, which keep
+  // up with the stream only if they merge.
+  task automatic short_window(string label, int ratio_n, int column, int records);
+    longint stalls_before;
+    longint cycles_before;
+    int columns;
+    queue_ratio(ratio_n);
+    wait_beats();
+    wait_acq(20);
+    stalls_before = stall_cycles;
+    cycles_before = sustained_cycles;
+    for (int r = 0; r < records; r++) begin
+      columns = (r < records / 2) ? 1 : stim_rng.range(1, 3);
+      make_record(column, columns, SHAPE_BAND, (columns == 1) ? 1 : 20, 57);
+      if (r == 0)
+        record_beats[0].window_open = 1;
+      if (r == records - 1)
+        record_beats[record_beats.size() - 1].window_close = 1;
+      queue_record_beats();
+    end
+    wait_beats();
+    $display("%s: %0d cycles, %0d columns, %0d stalled cycles", label, sustained_cycles - cycles_before,
+             sustained_columns, stall_cycles - stalls_before);
+    if (stall_cycles != stalls_before)
+      fail($sformatf("%s: rec_ready low in %0d cycles", label, stall_cycles - stalls_before));
+  endtask
+
+  task automatic test_short_stream();
+    power_on();
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+
+    short_window("one- to three-column records at column 40, N = 16", 16, 40, 400);
+    short_window("one- to three-column records at column 41, N = 17", 17, 41, 400);
+    short_window("one- to three-column records at column 511, N = 16", 16, 511, 200);
+
+    queue_ratio(16);
+    queue_sweep();
+    wait_idle();
+  endtask
+
   // MIXED
   task automatic random_records(int beats);
     int columns;
@@ -1683,6 +1827,8 @@ module rast_tb;
       "both_reset": watchdog_ns = 2_000_000.0;
       "random": watchdog_ns = 3_000_000.0;
       "murphi": watchdog_ns = 600_000.0;
+      "tall_spans": watchdog_ns = 1_500_000.0;
+      "short_stream": watchdog_ns = 600_000.0;
       default: watchdog_ns = 1000.0;
     endcase
     $display("test %s seed %0d clk_acq %.3f ns clk_disp %.3f ns", test_name, seed, acq_period, disp_period);
@@ -1696,6 +1842,8 @@ module rast_tb;
       "both_reset": test_both_reset();
       "random": test_random();
       "murphi": test_murphi();
+      "tall_spans": test_tall_spans();
+      "short_stream": test_short_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ready_mode = READY_HIGH;
