@@ -90,7 +90,7 @@ bench:
 	done
 
 # CONTINUOUS INTEGRATION
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 # Targets of the project's own checks
 CI_TARGETS ?= check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
 
