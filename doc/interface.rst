@@ -338,7 +338,9 @@ minimum length.
   reply was discarded.
 - Records keep streaming. Words that the stopped sweep did not reach keep their counts and are sent
   by the next sweep.
-- ``REG_READ`` and ``SWEEP_START`` are held at the input until the FIFO runs again.
+- ``REG_READ`` and ``SWEEP_START`` are held at the input until the FIFO runs again. The acquisition
+  domain sees the reset three ``clk_acq`` edges after it falls, so a ``REG_READ`` taken in that
+  window may act at once. Its reply is then discarded with the FIFO, and ``FIFO_FLUSHED`` is set.
 
 Both together act as ``rst_acq_n`` alone, with the display side reset as well, so no end marker is
 sent.
