@@ -22,52 +22,58 @@ covering test or run has not passed yet.
      - high
      - Loop written stage by stage (L = 7 or 8). Streaming needs L <= 2D - 2 in the base and
        L <= 2D - 4 under the B rule, so depth 6 or more. Depth chosen by cell count among those.
-     - Cycle model in ``formal/``; bench run ``workload`` (``stall_cycles`` = 0); N = 17 run.
+     - Cycle model (``make model``). Bench runs ``workload`` (``stall_cycles`` = 0 over 2,048
+       columns) and ``short_stream`` (N = 16 and 17, no stalled cycle). Both pass.
    * - R2
      - The last column of a record closed on the next beat, which is the next record's header, so
        column 511 of a 512-column record never got hits.
      - medium
      - A column closes on the beat that holds its N-th sample (prefix of 1 to 8 samples).
-     - Bench runs with full 512-column records at N = 16 and N = 17.
+     - Bench run ``records``: full 512-column records at N = 16 and 17, column 511 checked. Passes.
    * - R3
      - A sticky saturation flag fed by 512 lane carries in four channels needs at least 170
        four-input gates, against about 24 scattered spare gates per channel.
      - high
      - Flag set when a swept word holds 255 in any lane, at the readout hub. Dense spare cluster of
        at least 70 gate equivalents beside the hub. The reserved status bit is a tie cell.
-     - Spare-cell map and coverage script on the placed base. B-stepping bench run.
+     - Hub cluster of 72 gate equivalents and 6 flops placed, checked by
+       ``scripts/check_floorplan.tcl``. The B-stepping bench run is not built yet (open).
    * - R4
      - ``rst_acq_n`` alone zeroed only the write pointer, so the display side sent stale words
        with stale ``out_last`` and ``out_reply``.
      - high
      - The FIFO resets as one unit from either reset. Each side holds its pointer at zero until
        both domains are out of reset.
-     - Bench reset runs with ``rst_acq_n`` alone, mid-sweep and with words in the FIFO.
+     - Bench runs ``acq_reset`` and ``both_reset``: 40 cuts each at 320 ns, stepped by 1 ns.
+       Pass, also from random start states in the four-state simulator.
    * - R5
      - ``rst_disp_n`` asserted asynchronously into running acquisition logic could change a bank's
        address inside the SRAM's hold window, and late words could enter a freshly reset FIFO.
      - high
      - The display reset is a synchronous request in ``clk_acq``. The sweep stops, issued reads
        finish and their words are dropped, then the FIFO write side resets.
-     - Bench reset runs with ``rst_disp_n`` alone mid-sweep at the minimum length. Crossing check.
+     - Bench run ``disp_reset`` (40 cuts at 320 ns, mid-sweep). Sign-off crossings check. Both
+       pass.
    * - R6
      - With ``out_ready`` low, a sweep that looked only at the FIFO's free slots issued more
        read-and-clears than it had room for, and cleared words were lost.
      - medium
      - FIFO room is reserved at issue.
-     - Bench run with a sweep under random ``out_ready`` back-pressure.
+     - Bench run ``sweep_stream``: sweeps under random back-pressure while records stream. Passes.
    * - R7
      - Extra register stages on one channel only made words from two banks reach the hub in one
        cycle, so words were lost or reordered.
      - high
      - The same number of register stages on every bank-to-hub path.
-     - Bench checks of raster order and word count on every sweep. Placed timing of the tree.
+     - Order and count checks on every sweep of every run. The routed tree meets timing
+       (``clk_acq`` setup slack +2.17 ns, ``runs/route-first.rst``).
    * - R8
      - A 140 um spare grid leaves cells 99 um from the nearest group, and legalization moves groups
        by 2 um. One row in a channel leaves cells 109 to 122 um away.
      - medium
      - 120 um grid over the logic band, two rows per channel, every placed cell checked.
-     - ``scripts/check_floorplan.tcl`` on the placed design, and its failing run on a coarse grid.
+     - ``make check-floorplan`` (farthest cell 87.6 um), and ``make check-floorplan-bad``, which
+       fails on a 200 um lattice as it should.
    * - S1
      - ``rst_acq_n`` alone reached the display domain through a reset synchronizer that asserts
        asynchronously, so the output stage could sample a changing pointer, and the cut frame had
@@ -75,21 +81,28 @@ covering test or run has not passed yet.
      - high
      - In ``clk_disp`` the acquisition reset is a synchronized request. Pops stop, a beat already
        offered stays until taken, and an end marker closes a cut frame.
-     - Bench reset runs with ``rst_acq_n`` alone mid-sweep.
+     - Bench run ``acq_reset``, which checks the held beat and the end marker. Passes.
    * - S2
      - A register reply could take a FIFO slot reserved for a raster word already cleared, or meet
        a raster word at the hub in the same cycle.
      - high
      - A reply reserves a slot from the same count as the sweep and has its own issue slot.
-     - Bench run with register reads during a back-pressured sweep.
+     - Bench run ``sweep_stream``, with register reads during a 200-cycle display stall. Passes.
    * - S3
      - ``REG_READ`` and ``SWEEP_START`` accepted during a display reset had no defined outcome.
      - medium
      - Both wait at the input, with ``rec_ready`` low behind them, until the readout runs again.
-     - Bench reset run with a read and a sweep start sent during ``rst_disp_n``.
+     - Bench run ``disp_reset``, with a read and a sweep start sent during the reset. Passes.
+       A sweep start in the three cycles before the request is seen is not tested.
    * - S4
      - The B stall rule's "readout holds a bank port" could be read as "a sweep is active", which
        blocks records for the whole sweep.
      - medium
      - Defined as the time from a read-and-clear's issue to its SRAM write.
-     - B-stepping bench run that holds ``out_ready`` low mid-sweep (not built yet).
+     - Not built yet: a B-stepping bench run that holds ``out_ready`` low mid-sweep and checks
+       that records resume.
+
+The protocol models found three faults in the first-cut coalescer rules before the RTL was written.
+A merged word never returned its credit, and a merge in the cycle of its entry's read issue, or of
+its write, was lost. The RTL returns a merged word's credit at once and keeps both merges, and the
+bench run ``murphi`` replays each case (``tests/cases/murphi_*.txt``).
