@@ -132,7 +132,7 @@ pins equal the netlist's ports and that every timing model lists every port.
    * - Constraints
      - ``rast_func.sdc``, ``rast_shift.sdc``
      - The project's constraints with their sourced parts inlined. They still source the
-       sign-off command's helper for ``at_mean_arrival``.
+       sign-off command's SDC procedures for ``at_mean_arrival``.
 
 .. list-table:: Timing model figures (10 fF load, ns)
    :header-rows: 1

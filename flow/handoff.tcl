@@ -10,8 +10,8 @@ proc fail {message} {
 }
 
 # CONSTRAINTS
-# Each mode's SDC is written with the project's sourced files inlined, so it reads from any folder. The signoff helper
-# stays sourced from where it is installed.
+# Each mode's SDC is written with the project's sourced files inlined, so it reads from any folder. The sign-off command's SDC
+# procedures stay sourced from where it is installed.
 proc flatten {path} {
   set file [open $path]
   set text ""
