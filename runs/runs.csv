@@ -7,3 +7,4 @@ clock tree and repair,2.167,0.000,0.100,,,940850
 global route and repair,2.148,0.000,0.100,3,,946349
 detailed route,2.148,0.000,0.100,,69,946375
 final (extracted),2.172,0.000,0.066,,69,946375
+whole sign-off (make signoff, clean clone),2.178,0.000,0.073,0,0,946360
