@@ -127,12 +127,17 @@ pins equal the netlist's ports and that every timing model lists every port.
        so the chip must apply its own 5% derates to the block.
    * - Parasitics
      - ``rast_slow.spef``, ``rast_typ.spef``, ``rast_fast.spef``
-     - The platform's RC rules hold one nominal model, so all three carry nominal RC. Sign-off
-       times the slow corner at 1.12 times that capacitance and the fast corner at 0.88.
+     - The platform's RC rules hold one nominal model. As in sign-off, the slow view carries
+       1.12 times its capacitance and the fast view 0.88 times, and each timing model is written
+       on its own corner's parasitics.
    * - Constraints
      - ``rast_func.sdc``, ``rast_shift.sdc``
      - The project's constraints with their sourced parts inlined. They still source the
        sign-off command's SDC procedures for ``at_mean_arrival``.
+
+The figures below were taken from the models written on nominal parasitics at every corner,
+before the corner scaling. The scaling moves the slow ``rec_ready`` by about 70 ps and the fast
+``rec_data[0]`` hold by about 20 ps, by a trial on this layout.
 
 .. list-table:: Timing model figures (10 fF load, ns)
    :header-rows: 1

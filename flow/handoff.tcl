@@ -75,9 +75,13 @@ if {[dict exists $libraries $step]} {
   }
   source $platform/setRC.tcl
 
-  # The model is timed on the parasitics that the hand-off carries
+  # The model is timed on the parasitics that the hand-off carries. The rules are nominal only, so the slow and
+  # fast corners take its capacitance times 1.12 and 0.88, as sign-off does.
+  set cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $step]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $handoff/rast_$step.spef
+  write_spef $handoff/rast_${step}_nominal.spef
+  exec python3 flow/spef_scale.py $handoff/rast_${step}_nominal.spef $cap_scale $handoff/rast_$step.spef
+  file delete $handoff/rast_${step}_nominal.spef
   read_spef $handoff/rast_$step.spef
 
   # Every driver with a load has parasitics. The spare cells' open outputs have none.

@@ -209,7 +209,7 @@ $(HANDOFF_BUILD)/rast.lef: $(FLOW_FINAL) flow/handoff.tcl flow/lef_outline.py
 	$(PYTHON) flow/lef_outline.py $@
 
 # One session a corner, with only that corner's libraries loaded
-$(HANDOFF_BUILD)/rast_%.lib $(HANDOFF_BUILD)/rast_%.spef: $(FLOW_FINAL) $(HANDOFF_BUILD)/rast_model.sdc flow/handoff.tcl
+$(HANDOFF_BUILD)/rast_%.lib $(HANDOFF_BUILD)/rast_%.spef: $(FLOW_FINAL) $(HANDOFF_BUILD)/rast_model.sdc flow/handoff.tcl flow/spef_scale.py
 	$(HANDOFF_ENV) HANDOFF_STEP=$* $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/$*.log
 
 # The routed netlist as the flow wrote it, without fill cells or supply pins, like the kit's cell models
