@@ -77,6 +77,12 @@ Project checks on the routed netlist
     SCAN PASS: 8 chains, lengths 1276 1276 1277 1276 1277 1276 1277 105, 9040 flops, 220.4 us simulated
     XCHECK PASS: test both / acq / disp, on the RTL and on the routed netlist
 
+After this run the floorplan check also holds each spare flop to a clock leaf and a scan chain. On
+the placed design it passes. On a copy whose ``spare_200_flop0`` takes its scan input from a tie
+cell it fails, as it should::
+
+    FAIL spare_cells: ... spare_200_flop0 is not on a scan chain
+
 Open
 ----
 

@@ -457,6 +457,28 @@ foreach inst $cells {
   if {!$flop && ![$inst isDoNotTouch]} {
     lappend faults "$name is not kept"
   }
+  # A spare flop hangs on a clock leaf and on a scan chain, so an ECO need not route a clock or a chain to it
+  if {$flop} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || ![regexp {^(clk_acq|clk_disp|clknet_.*)$} [$clock_net getName]]} {
+      lappend faults "$name has no clock leaf on its clock pin"
+    }
+    set chain_net [[$inst findITerm SCD] getNet]
+    set chain_driver ""
+    if {$chain_net ne "NULL"} {
+      foreach iterm [$chain_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set chain_driver [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      if {[llength [$chain_net getBTerms]] > 0} {
+        set chain_driver port
+      }
+    }
+    if {$chain_driver eq "" || [string match sg13g2_tie* $chain_driver]} {
+      lappend faults "$name is not on a scan chain"
+    }
+  }
   if {[string match spare_hub_* $group]} {
     if {$flop} {
       incr hub_flops
