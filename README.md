@@ -36,6 +36,15 @@ off.**
 | B stepping | metal-only ECO, both revisions signed off | not started | |
 | GDS XOR against the base | clean below Metal1 | not run (no B stepping yet) | |
 
+Open items, each in `signoff/pending` or below:
+
+- The mutant bar: 25 of 30 caught, one short. The five survivors change nothing that the
+  specification lets the ports show (`tb/README.rst`).
+- The locked limits plan 62,000 cells, twice the requirements' 31,000 (`signoff/pending`).
+- The B stepping, its ECO scripts, its sign-off configuration and the GDS XOR are not started.
+- Density rules and metal fill are not run. The drop analysis assumes the chip's TopMetal2 pitch
+  (`doc/integration.rst`).
+
 RTL freeze: commit 7cf8015. The RTL has not changed since, and coverage runs in CI.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -66,6 +75,8 @@ sign-off. The IHP SG13G2 kit is read where it is installed.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the sign-off command's lock, design, bench and mutant checks, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks |
+| `make bench` | The testbench's runs in the simulator |
+| `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make clock-report` | The project's own checks, each with a `-bad` target that must fail |
 | `make synth` | Synthesis (`make synth DEPTH=N` for another coalescer depth) |
 | `make place`, `make gds` | The flow through placement, or to the routed GDS |
 | `make handoff` | The hand-off views in `build/handoff/` |
