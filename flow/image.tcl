@@ -7,6 +7,11 @@ read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_def $::env(FLOW_IMAGE_DEF)
 
 # PICTURE
+set width 1200
+if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
+  set width $::env(FLOW_IMAGE_WIDTH)
+}
+
 # Supply straps and tracks hide the cells at this scale
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} $::env(FLOW_IMAGE_PNG)

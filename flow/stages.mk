@@ -106,6 +106,10 @@ place: $(FLOW_PLACED) $(FLOW_BUILD)/4_place.png
 
 place-image: $(FLOW_BUILD)/4_place.png
 
+# The committed picture of the placed block; below 800 pixels the cells are no longer drawn
+doc/layout_placed.png: $(FLOW_BUILD)/4_place.def flow/image.tcl
+	FLOW_IMAGE_DEF=$< FLOW_IMAGE_PNG=$@ FLOW_IMAGE_WIDTH=800 $(FLOW_IMAGE) flow/image.tcl > $(FLOW_BUILD)/layout_placed.log 2>&1
+
 # FLOORPLAN CHECK
 # Holds the placed design to the floorplan, pin, scan, layer and spare rules
 check-floorplan: $(FLOW_PLACED)

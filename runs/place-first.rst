@@ -68,3 +68,6 @@ Not checked
 - No clock tree, routing or extraction: setup here is with ideal clocks and estimated wires.
 - The placed netlist (``build/flow/4_place.v``) has not been run through the equivalence check.
 - The spare cells are not yet used by any ECO script.
+
+The picture of the placed block, ``doc/layout_placed.png``, is drawn by ``make doc/layout_placed.png``
+from the placed DEF of the current flow (after the scan-stitch fix of ``runs/route-congestion.rst``).
