@@ -341,6 +341,9 @@ minimum length.
 - ``REG_READ`` and ``SWEEP_START`` are held at the input until the FIFO runs again. The acquisition
   domain sees the reset three ``clk_acq`` edges after it falls, so a ``REG_READ`` taken in that
   window may act at once. Its reply is then discarded with the FIFO, and ``FIFO_FLUSHED`` is set.
+  A ``SWEEP_START`` taken in that window is still held, while one taken before the fall starts a
+  sweep that the flush stops before it sends a word, with ``SWEEP_ABORTED`` set and the words it had
+  cleared lost, which sets ``FIFO_FLUSHED``.
 
 Both together act as ``rst_acq_n`` alone, with the display side reset as well, so no end marker is
 sent.

@@ -159,6 +159,14 @@ module rast_tb;
   reply_t reply_queue[$];
   int     replies_taken = 0;
   int     replies_lost = 0;
+  bit [31:0] status_seen = 32'h0;
+
+  bit     race_armed = 0;
+  bit     race_pending = 0;
+  real    race_take_ns = 0.0;
+  bit     probe_open = 0;
+  int     probe_cleared = 0;
+  bit [63:0] probe_expected[LOSS_LIMIT];
 
   bit     offer_pending = 0;
   bit [65:0] offer_value = 66'h0;
@@ -304,8 +312,8 @@ module rast_tb;
     if (deep) begin
       model.active_known = 1;
       model.active_value = 1;
-    end else if (!sweep_open && !tail_open && rst_disp_n === 1'b1 && now - last_sweep_close_ns >= 400.0 &&
-                 now - disp_rise_ns >= 400.0) begin
+    end else if (!sweep_open && !tail_open && !race_pending && rst_disp_n === 1'b1 &&
+                 now - last_sweep_close_ns >= 400.0 && now - disp_rise_ns >= 400.0) begin
       model.active_known = 1;
     end
   endfunction
@@ -377,6 +385,12 @@ module rast_tb;
   function automatic void sweep_requested();
     bit deep;
     deep = sweep_open && $realtime - sweep_start_ns >= 1000.0 && frame_words + 256 < WORDS;
+    if (race_armed) begin
+      race_armed = 0;
+      race_pending = 1;
+      race_take_ns = $realtime;
+      return;
+    end
     if (sweep_open) begin
       if (deep)
         sweeps_ignored++;
@@ -467,12 +481,30 @@ module rast_tb;
       return;
     end
 
+    // the first word after a SWEEP_START taken near a display reset opens its frame
+    if (!sweep_open && race_pending) begin
+      race_pending = 0;
+      sweep_open = 1;
+      frame_words = 0;
+      sweep_start_ns = $realtime;
+      model.sweep_begin();
+    end
+
     if (!sweep_open) begin
       fail($sformatf("raster word %016h (last %0b) with no sweep running", data, last));
       return;
     end
 
     word = frame_words;
+    if (probe_open && word < LOSS_LIMIT) begin
+      if (data == 64'h0 && probe_expected[word] != 64'h0) begin
+        if (probe_cleared != word)
+          fail($sformatf("%s was cleared by the stopped sweep, but word %0d before it was not", word_text(word), probe_cleared));
+        probe_cleared = word + 1;
+      end else if (data != probe_expected[word]) begin
+        fail($sformatf("%s after a stopped sweep: expected %016h or zero, got %016h", word_text(word), probe_expected[word], data));
+      end
+    end
     model.word_bounds(word, low, high);
     if (!model.check_word(word, data))
       fail($sformatf("%s: expected %s, got %016h", word_text(word), bounds_text(low, high), data));
@@ -513,6 +545,8 @@ module rast_tb;
     end
     expected = reply_queue.pop_front();
     replies_taken++;
+    if (expected.addr == ADDR_STATUS)
+      status_seen = data[31:0];
     if (data[63:56] != expected.tag) begin
       fail($sformatf("reply %016h out of order: expected tag %02h", data, expected.tag));
       return;
@@ -1492,6 +1526,109 @@ module rast_tb;
     // every word the cut sweeps did not reach still holds its count
     queue_sweep();
     wait_idle();
+
+    // SWEEP_START taken from one edge before to four edges after the fall
+    for (int trial = 0; trial < 18; trial++)
+      disp_race_trial(trial % 6 - 1, 0.25 + real'(trial / 6) * 3.4);
+  endtask
+
+  // The SWEEP_START is taken at clk_acq edge `take_edge` counted from the fall of rst_disp_n: 1 is the
+  // first edge after the fall, 0 the last one before it. The fall lies `offset` ns after an edge.
+  // One taken after the fall must be held. One taken before it starts a sweep that the flush stops
+  // before any word is sent, so a new SWEEP_START shows what it cleared: a run of words from word 0
+  // that read zero.
+  task automatic disp_race_trial(int take_edge, real offset);
+    beat_t beat;
+    bit [63:0] high;
+    real fall_ns;
+    int taken_edge;
+    int waited;
+    bit held;
+    int hits_lost;
+    bit aborted;
+    bit flushed;
+
+    // hits in every word the stopped sweep may reach
+    queue_record(0, 40, SHAPE_FULL);
+    queue_record(stim_rng.range(100, 400), 30, SHAPE_RANDOM, 1, 100);
+    queue_read(ADDR_STATUS);
+    wait_idle();
+    wait_acq(20);
+    for (int w = 0; w < LOSS_LIMIT; w++) begin
+      model.word_bounds(w, probe_expected[w], high);
+      if (probe_expected[w] != high || probe_expected[w] == 64'h0)
+        fail($sformatf("bench: %s is not exact and filled before the trial", word_text(w)));
+    end
+
+    // offered from the falling edge before the seventh rising edge from now
+    @(posedge clk_acq);
+    race_armed = 1;
+    beat = beat_of(1'b1, header_sweep_start());
+    beat.idle_before = 6;
+    beat_queue.push_back(beat);
+    #(acq_period * real'(7 - take_edge) + offset);
+    disp_reset_assert();
+    fall_ns = $realtime;
+    #(RESET_MIN_NS);
+    disp_reset_release();
+
+    if (race_armed || beat_queue.size() > 0) begin
+      fail("bench: the trial's SWEEP_START was not taken during rst_disp_n");
+      finish_now();
+    end
+    taken_edge = int'($ceil((race_take_ns - fall_ns) / acq_period));
+    if (taken_edge != take_edge)
+      fail($sformatf("bench: SWEEP_START taken at edge %0d of the fall, not %0d", taken_edge, take_edge));
+
+    #(100.0);
+    model.aborted_state = STICKY_UNKNOWN;
+    model.flushed_state = STICKY_UNKNOWN;
+    queue_read(ADDR_STATUS);
+    wait_beats();
+    wait_replies();
+    waited = 0;
+    while (race_pending && waited < 300) begin
+      @(posedge clk_disp);
+      waited++;
+    end
+    aborted = status_seen[1];
+    flushed = status_seen[2];
+
+    held = !race_pending;
+    probe_cleared = 0;
+    if (!held) begin
+      race_pending = 0;
+      model.sweep_abort(0, LOSS_LIMIT);
+      probe_open = 1;
+      start_sweep();
+    end
+    wait_sweep();
+    probe_open = 0;
+
+    hits_lost = 0;
+    for (int w = 0; w < probe_cleared; w++)
+      for (int lane = 0; lane < LANES; lane++)
+        hits_lost += int'(probe_expected[w][8*lane +: 8]);
+    $display("disp_reset trial: SWEEP_START at edge %2d (taken %6.2f ns from the fall, fall %4.2f ns after an edge): %s, %0d words (%0d hits) cleared and lost, STATUS %08h",
+             take_edge, race_take_ns - fall_ns, offset, held ? "held, swept after the release" : "acted, stopped by the flush",
+             probe_cleared, hits_lost, status_seen);
+
+    // outcome against the specification
+    if (held && (aborted || flushed))
+      fail($sformatf("held SWEEP_START at edge %0d: STATUS %08h after the reset, SWEEP_ABORTED and FIFO_FLUSHED should be clear", take_edge, status_seen));
+    if (!held && !aborted)
+      fail($sformatf("SWEEP_START at edge %0d started a sweep that the reset stopped, but SWEEP_ABORTED is clear", take_edge));
+    if (!held && probe_cleared > 0 && !flushed)
+      fail($sformatf("SWEEP_START at edge %0d: %0d words (%0d hits) cleared and lost with FIFO_FLUSHED clear", take_edge, probe_cleared, hits_lost));
+    if (!held && probe_cleared == 0 && flushed)
+      fail($sformatf("SWEEP_START at edge %0d: FIFO_FLUSHED set with nothing discarded", take_edge));
+    if (take_edge <= 0 && held)
+      fail($sformatf("SWEEP_START taken at edge %0d, before rst_disp_n fell, was held", take_edge));
+    if (take_edge >= 1 && !held)
+      fail($sformatf("SWEEP_START taken at edge %0d, after rst_disp_n fell, acted at once", take_edge));
+
+    queue_read(ADDR_STATUS);
+    wait_idle();
   endtask
 
   // BOTH RESETS
@@ -1823,7 +1960,7 @@ module rast_tb;
       "merge": watchdog_ns = 600_000.0;
       "sweep_stream": watchdog_ns = 2_000_000.0;
       "acq_reset": watchdog_ns = 2_000_000.0;
-      "disp_reset": watchdog_ns = 1_500_000.0;
+      "disp_reset": watchdog_ns = 4_000_000.0;
       "both_reset": watchdog_ns = 2_000_000.0;
       "random": watchdog_ns = 3_000_000.0;
       "murphi": watchdog_ns = 600_000.0;
