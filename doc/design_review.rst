@@ -92,8 +92,8 @@ covering test or run has not passed yet.
      - ``REG_READ`` and ``SWEEP_START`` accepted during a display reset had no defined outcome.
      - medium
      - Both wait at the input, with ``rec_ready`` low behind them, until the readout runs again.
-     - Bench run ``disp_reset``, with a read and a sweep start sent during the reset. Passes.
-       A sweep start in the three cycles before the request is seen is not tested.
+     - Bench run ``disp_reset``, with a read and a sweep start sent during the reset, and 18
+       trials of a sweep start taken around the reset's fall. Passes.
    * - S4
      - The B stall rule's "readout holds a bank port" could be read as "a sweep is active", which
        blocks records for the whole sweep.
