@@ -3,6 +3,7 @@
   "files": [
     "rtl/rast_tie.sv",
     "rtl/rast_sync.sv",
+    "rtl/rast_test_mux.sv",
     "rtl/rast_reset_sync.sv",
     "rtl/rast_clock_gate.sv",
     "rtl/rast_sram.sv",

@@ -33,36 +33,41 @@ module rast #(
   // RESET SYNCHRONIZERS
   logic rst_acq_sync_n;
   logic rst_disp_sync_n;
+  logic acq_released;
+  logic disp_released;
 
   rast_reset_sync u_acq_reset (
     .clk       (clk_acq),
     .rst_in_n  (rst_acq_n),
     .scan_mode (scan_mode),
-    .rst_out_n (rst_acq_sync_n)
+    .rst_out_n (rst_acq_sync_n),
+    .running   (acq_released)
   );
 
   rast_reset_sync u_disp_reset (
     .clk       (clk_disp),
     .rst_in_n  (rst_disp_n),
     .scan_mode (scan_mode),
-    .rst_out_n (rst_disp_sync_n)
+    .rst_out_n (rst_disp_sync_n),
+    .running   (disp_released)
   );
 
   // RESET REQUESTS ACROSS THE DOMAINS
+  // Each request is taken straight from the other domain's reset register, not from its test-mode selection
   logic display_running;
   logic acq_running;
 
   rast_sync u_display_request (
     .clk      (clk_acq),
     .rst_n    (rst_acq_sync_n),
-    .data_in  (rst_disp_sync_n),
+    .data_in  (disp_released),
     .data_out (display_running)
   );
 
   rast_sync u_acq_request (
     .clk      (clk_disp),
     .rst_n    (rst_disp_sync_n),
-    .data_in  (rst_acq_sync_n),
+    .data_in  (acq_released),
     .data_out (acq_running)
   );
 

@@ -3,7 +3,8 @@ module rast_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic running    // released state, for the other domain's request synchronizer
 );
 
   logic stage;
@@ -19,7 +20,15 @@ module rast_reset_sync (
     end
   end
 
-  // Test mode hands the reset straight to the tester
-  assign rst_out_n = scan_mode ? rst_in_n : released;
+  // Test mode hands the reset straight to the tester. The selection is one cell, since a selection built of
+  // gates in front of asynchronous clears can pulse.
+  rast_test_mux u_bypass (
+    .test_mode        (scan_mode),
+    .functional_value (released),
+    .test_value       (rst_in_n),
+    .value            (rst_out_n)
+  );
+
+  assign running = released;
 
 endmodule

@@ -5,6 +5,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 rtl/rast_tie.sv
 rtl/rast_sync.sv
+rtl/rast_test_mux.sv
 rtl/rast_reset_sync.sv
 rtl/rast_clock_gate.sv
 rtl/rast_sram.sv
