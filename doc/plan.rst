@@ -212,6 +212,11 @@ The first synthesis (``runs/synth-first.rst``) gives 31,829 logic cells at depth
 cells with buffers and ties, 660,917 um2 of standard cells before scan. Each step of depth moves
 about 2,000 cells and 624 registers. The planned size of about 31,000 cells holds within 3%.
 
+The specification's limit of 62,000 synthesized cells is a ceiling, not the plan. It stands at twice
+the estimate because synthesis settings alone can move the count by half, and the size check allows
+1.5 times it. The estimate of about 31,000 cells is what the design is sized and floorplanned for,
+and the measured count is reported against it.
+
 A ``SWEEP_START`` waits at the head of ingest until the front end is empty and every credit count
 is back at D, so that all hits of columns closed before it are in the raster when the sweep reads
 them. ``rec_ready`` is low while it waits.

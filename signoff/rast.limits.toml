@@ -64,3 +64,9 @@ max = 0
 [[goal]]
 figure = "bench_sustained_columns"
 min = 2048
+
+# OUTLINE
+# Bounding box of the L at the starting utilization of 53%
+[[goal]]
+figure = "die_area_um2"
+max = 7565000

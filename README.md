@@ -40,7 +40,6 @@ Open items, each in `signoff/pending` or below:
 
 - The mutant bar: 25 of 30 caught, one short. The five survivors change nothing that the
   specification lets the ports show (`tb/README.rst`).
-- The locked limits plan 62,000 cells, twice the requirements' 31,000 (`signoff/pending`).
 - The B stepping, its ECO scripts, its sign-off configuration and the GDS XOR are not started.
 - Density rules and metal fill are not run. The drop analysis assumes the chip's TopMetal2 pitch
   (`doc/integration.rst`).
