@@ -204,7 +204,8 @@ Addresses not listed read as zero. Writes to read-only or unlisted addresses are
      - ``REVISION``
      - RO
      - 0x000000A0
-     - Bits 7:4 the stepping (0xA for the base), bits 3:0 zero. Driven by tie cells.
+     - Bits 7:4 the stepping (0xA for the base, 0xB for revision B), bits 3:0 zero. Driven by tie
+       cells.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -225,7 +226,8 @@ Addresses not listed read as zero. Writes to read-only or unlisted addresses are
        ``STATUS``.
    * - 8
      - ``SATURATED``
-     - Reserved for a later stepping. Reads zero, driven by a tie cell.
+     - Base: reserved, reads zero. Revision B: a swept word held 255 in some lane. Sticky, cleared
+       by a read of ``STATUS`` (see Revision B).
 
 A sticky bit that is set in the same cycle as the read that clears it reads as set and stays set.
 
@@ -347,3 +349,67 @@ minimum length.
 
 Both together act as ``rst_acq_n`` alone, with the display side reset as well, so no end marker is
 sent.
+
+Revision B
+----------
+
+Revision B is a metal-only stepping of the same block. Ports, packets, the raster and the readout
+stream are unchanged. It differs from the base in three points, and everything not named here
+behaves as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Base
+     - Revision B
+   * - ``REVISION``
+     - 0x000000A0
+     - 0x000000B0
+   * - ``STATUS`` bit 8
+     - Reads zero
+     - ``SATURATED``, sticky
+   * - ``rec_ready``
+     - Falls when a bank has no free entry
+     - Also falls when a bank has one free entry, and while the readout holds a bank port
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+``SATURATED`` is set by a raster word that a sweep reads with 255 in any of its eight lanes. It is
+set when that word reaches the readout hub, so a word that a display reset's flush later drops has
+still set it. Replies and end markers never set it. A counter at 255 keeps that value until it is
+read, so every saturation that took place before a sweep is seen by that sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``REG_READ`` of ``STATUS``
+     - The reply shows the flag, and the flag is cleared.
+   * - A saturating word reaches the hub in the cycle in which a ``REG_READ`` of ``STATUS`` is
+       decoded
+     - The reply shows the flag as it stood before that cycle, and the flag is set after it. The
+       next read shows it set. No saturation is lost.
+   * - ``rst_acq_n``
+     - The flag is cleared with the acquisition domain.
+   * - ``rst_disp_n`` alone
+     - The flag keeps its value. Words that the stopped sweep read before the flush still set it.
+
+Stall rule
+~~~~~~~~~~
+
+``rec_ready`` falls, registered, for every reason of the base, and also when any bank's coalescer
+has one free entry left, or while the readout holds a bank port. The readout holds a port from the
+issue of a read-and-clear to the SRAM write of its zero. Waiting for room in the FIFO is not a hold.
+``doc/plan.rst`` gives both terms in cycles.
+
+- With N of 16 or more and spans of up to 57 rows, records still stream with ``rec_ready`` held high
+  while the readout is idle.
+- While a sweep issues reads, ``rec_ready`` is low in most cycles, so records stream slowly.
+- When ``out_ready`` stays low in the middle of a sweep, the sweep stops issuing once the FIFO's
+  reservations are full. ``rec_ready`` rises again once the last issued read-and-clear has written,
+  and records stream until the sweep resumes.
