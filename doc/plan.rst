@@ -226,9 +226,12 @@ Memories
 
 Each SRAM is 784.48 x 336.46 um, blocks Metal1 to Metal4, and has all signal pins on Metal2 along its
 bottom edge. Read access at the slow corner is 7.27 to 7.44 ns after the clock, so DOUT drives only
-the capture flops. The SRAM clock pins are taken off the tree about 0.5 ns ahead of the bank
-registers. That also eases the input hold of 0.85 ns (address) and 1.05 ns (data) at the slow
-corner. The BIST inputs are tied off, ``A_BIST_EN`` = 0, ``A_BM`` all ones and ``A_DLY`` = 1.
+the capture flops. The SRAM clock pins are taken off the tree 0.8 ns (slow corner) ahead of the
+registers that drive their data inputs. Those registers sit behind the bank's write clock gate and
+drive the pins with no logic between, so their hold sets the lead. The input hold is 0.77 to 0.94 ns
+at the slow corner and 0.34 to 0.37 ns at the fast one, where the same lead is only 0.3 ns, so
+each data input still needs about one delay cell. Hold repair may use delay cells, and setup repair
+may not. The BIST inputs are tied off, ``A_BIST_EN`` = 0, ``A_BM`` all ones and ``A_DLY`` = 1.
 
 After ``rst_acq_n`` is released, every bank writes zero to all 1,024 words, one per cycle, and
 ``rec_ready`` stays low until all banks are done.

@@ -109,23 +109,30 @@ proc tree_taps {net {inverted 0}} {
   return $taps
 }
 
-# Mean late arrival at the registers of an SRAM's bank pipeline, the coalescer left out
+# Mean late arrival at the registers that drive the SRAM's data inputs. They sit behind the bank's write clock gate,
+# later than the rest of the bank, and their outputs reach the pins with no logic between, so they set the hold.
 proc bank_arrival {sram} {
-  set prefix [string range [$sram getName] 0 [string first u_sram [$sram getName]]-1]
   set total 0.0
   set count 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[string first $prefix $name] != 0 || [string match *u_coalescer* $name] ||
-        ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  foreach iterm [$sram getITerms] {
+    if {![string match {A_DIN*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set pin [get_pins [string map {\\ {}} $name]/CLK]
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
   }
   if {$count == 0} {
-    puts "FLOW-ERROR: no bank registers found for [$sram getName]"
+    puts "FLOW-ERROR: no registers drive the data inputs of [$sram getName]"
     exit 1
   }
   return [expr {$total / $count}]
@@ -245,7 +252,11 @@ report_stage 5_1_tree
 # Both corners are loaded, so setup and hold are repaired at each. The hold margin of 0.1 ns is what the SRAM data
 # and address inputs need to keep hold once the wires are extracted.
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+# Delay cells are freed for hold repair alone. One of them takes the place of a chain of four to six buffers in front
+# of an SRAM data input.
+unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+set_dont_use [get_lib_cells sg13g2_dlygate4sd*]
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $build/5_cts_violations.rpt}]} {
   puts "FLOW-ERROR: illegal placement, see $build/5_cts_violations.rpt"

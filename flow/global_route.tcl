@@ -71,7 +71,11 @@ report_stage 6_1_grt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+# Delay cells are freed for hold repair alone. One of them takes the place of a chain of four to six buffers in front
+# of an SRAM data input.
+unset_dont_use [get_lib_cells sg13g2_dlygate4sd*]
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+set_dont_use [get_lib_cells sg13g2_dlygate4sd*]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_grt_congestion_incremental.rpt
 

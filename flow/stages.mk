@@ -17,13 +17,15 @@ FLOW_PLACE_DENSITY := 0.6
 FLOW_SPARE_PITCH := 120
 
 # CLOCK TREE
-# The SRAM clocks lead the bank registers so that the read access fits the cycle and the SRAM inputs keep their hold
+# The SRAM clocks lead the registers that drive their data inputs, so that the read access fits the cycle and the data
+# inputs keep most of their hold. A lead of 0.8 ns at the slow corner is 0.3 ns at the fast one. Taps that early lie
+# up to 800 um from some SRAMs.
 FLOW_CTS_CLUSTER := 8
 FLOW_CTS_DIAMETER := 120
 FLOW_CTS_MAX_SKEW := 0.15
-FLOW_SRAM_CLOCK_LEAD := 0.5
+FLOW_SRAM_CLOCK_LEAD := 0.8
 FLOW_SRAM_CLOCK_TOLERANCE := 0.15
-FLOW_SRAM_TAP_REACH := 400
+FLOW_SRAM_TAP_REACH := 800
 FLOW_SETUP_MARGIN := 0.05
 FLOW_HOLD_MARGIN := 0.1
 

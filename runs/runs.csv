@@ -8,3 +8,6 @@ global route and repair,2.148,0.000,0.100,3,,946349
 detailed route,2.148,0.000,0.100,,69,946375
 final (extracted),2.172,0.000,0.066,,69,946375
 whole sign-off (make signoff, clean clone),2.178,0.000,0.073,0,0,946360
+new RTL (0955b42) with the old clock plan: final (extracted),2.153,0.000,0.061,,69,937188
+SRAM lead 0.8 ns over the data registers and delay cells for hold: final (extracted),2.291,0.000,0.074,,69,924379
+estimates from the extraction rules in every stage: final (extracted),2.103,0.000,0.093,,69,

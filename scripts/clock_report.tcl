@@ -119,14 +119,48 @@ foreach clock_name {clk_acq clk_disp} {
 }
 
 # SRAM CLOCKS
-# The lead of each SRAM clock pin over the mean late arrival at its bank pipeline's registers
+# The lead of each SRAM clock pin over the mean late arrival at the registers that drive its data inputs, through
+# hold buffers and delay cells, and over its bank pipeline's registers
+proc data_registers {sram} {
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {![string match {A_DIN*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        lappend registers [string map {\\ {}} [$driver getName]]
+        break
+      }
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $registers
+}
+
 puts $report ""
-puts $report [format "%-40s %8s %8s %8s" SRAM "clock" "bank" lead]
+puts $report [format "%-40s %8s %8s %8s %8s %8s" SRAM "clock" "write" lead "bank" lead]
 set sram_lines 0
 set srams {}
+set sram_insts [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend srams [string map {\\ {}} [$inst getName]]
+    dict set sram_insts [lindex $srams end] $inst
   }
 }
 foreach name [lsort -dictionary $srams] {
@@ -142,8 +176,16 @@ foreach name [lsort -dictionary $srams] {
   if {[llength $bank] == 0} {
     fail "no bank registers for $name"
   }
+  set write {}
+  foreach register [data_registers [dict get $sram_insts $name]] {
+    lappend write [get_property [get_pins $register/CLK] arrival_max_rise]
+  }
+  if {[llength $write] != 64} {
+    fail "[llength $write] registers found behind the 64 data inputs of $name"
+  }
   set sram_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-  puts $report [format "%-40s %8.3f %8.3f %8.3f" $name $sram_arrival [mean $bank] [expr {[mean $bank] - $sram_arrival}]]
+  puts $report [format "%-40s %8.3f %8.3f %8.3f %8.3f %8.3f" $name $sram_arrival [mean $write] \
+    [expr {[mean $write] - $sram_arrival}] [mean $bank] [expr {[mean $bank] - $sram_arrival}]]
   incr sram_lines
 }
 close $report
