@@ -275,17 +275,109 @@ B stepping
 
 The B stepping is metal-only, on the routed base. Nothing of the base is added, moved or resized.
 Spare cells are rewired, and each change is a script on the routed database, proved equal to the
-patched RTL in ``eco/`` and signed off to the base limits with ``signoff/rast_b.toml``.
+patched RTL in ``eco/`` and signed off to the base limits with ``signoff/rast_b.toml``. Two patches
+describe it, ``eco/stall.patch`` and ``eco/flag.patch`` (which also carries ``REVISION``), and each
+applies alone or after the other. ``eco/stall.tcl`` and ``eco/flag.tcl`` make the same changes on
+the routed database.
 
-- Stall rule. ``rec_ready`` also drops when any bank has only one free entry, or while the readout
-  holds a bank port. The readout holds a bank port from a read-and-clear's issue to its SRAM write.
-  A wait for FIFO room is not a hold, so records resume while the display link stops a sweep.
-  The ECO edits the kept zero tests and the stall OR next to the ready flop.
-- Sticky saturation flag, cleared on read. A spare scan flop at the readout hub is set when a word
-  read by the sweep holds 255 in any lane. A counter that saturates stays at 255 until it is swept,
-  so no saturation is missed. The flag is read in ``STATUS`` bit 8, which the base drives from a tie
-  cell so that its read path survives synthesis. The base places a dense spare cluster of at least
-  70 gate equivalents and a few spare flops beside the hub for it.
+Stall rule
+~~~~~~~~~~
+
+``rec_ready`` also drops when any bank has one free entry or none, or while the readout holds a
+bank port. A wait for FIFO room is not a hold, so records resume while the display link stops a
+sweep. Both terms join the base stall ahead of the ready flop, so ``rec_ready`` follows each of
+them one cycle later.
+
+- Credit term. ``credit_count`` of some bank is 1 or 0 (the base tests 0 alone).
+- Hold term. The readout holds a port from the cycle in which its request register holds a
+  read-and-clear (the issue) to the cycle at whose end the SRAM samples the cleared word's write.
+  The bank grants the read on a read slot, and the write follows three cycles after the grant
+  (read, DOUT, sum, write). The readout keeps the request line and a three-stage history of it, and
+  the hold is their OR. A request that the display reset withdraws before its grant therefore also
+  holds for three cycles after it falls.
+
+In the table, I is the first cycle in which ``clear_request`` holds the read-and-clear, G the cycle
+in which ``clear_grant`` is high (G is I or later, later on an odd slot or behind a write in flight
+to the same word), W the cycle at whose end a display reset withdraws a request that was never
+granted, and C a cycle of the credit count. All are ``clk_acq`` cycles, and a cycle ends at the edge
+that starts the next one.
+
+.. list-table:: Stall terms of revision B
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Event
+     - Term high in cycles
+     - ``rec_ready`` low in cycles
+   * - Some bank's count is 0 or 1 in cycle C
+     - C
+     - C + 1
+   * - A read-and-clear issued in I and granted in G
+     - I to G + 3 (SRAM write sampled at the end of G + 3)
+     - I + 1 to G + 4
+   * - The next request loads at the end of G
+     - stays high, the next hold starts at G + 1
+     - stays low
+   * - A request withdrawn at the end of W
+     - I to W + 3
+     - I + 1 to W + 4
+   * - The sweep waits for FIFO room, no request loaded
+     - low from the cycle after the last hold
+     - high from G + 5 of the last granted read, if nothing else holds
+
+With N of 16 or more and spans of up to 57 rows, the credit term stays quiet at depth 7, since a
+bank has at most three credits out. The cycle model's stream searches and the bench's short-record
+runs on the patched RTL (``runs/eco-rtl-bench.rst``) agree. During a sweep
+that issues every cycle the hold term is high throughout, and records stream only in the gaps that
+the display link leaves.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+A raster word in the hub register (``hub_valid`` and not ``hub_reply``) with 255 in any lane sets
+the flag at the end of that cycle H, which is G + 5 for a word granted in G. The flag is a spare scan
+flop on ``clk_acq`` in the hub cluster, cleared by ``rst_acq_n`` and not by ``rst_disp_n``. A word that
+a display reset drops at the hub has still set it. A ``REG_READ`` of ``STATUS`` whose reply is taken
+in cycle R reads the flag as it stands in R, and the flag is cleared at the end of R unless a word
+sets it in R. A counter that saturates stays at 255 until it is swept, so no saturation is missed.
+The flag is read in ``STATUS`` bit 8, which the base drives from a tie cell so that its read path
+survives synthesis. ``REVISION`` bit 4 moves from a tie-low to a tie-high net, which turns 0xA0 into
+0xB0.
+
+Spare cells
+~~~~~~~~~~~
+
+The plan kept the zero test of each credit count as plain logic beside the ready flop, but synthesis
+merged the zero tests and the stall OR into the rest of the ready logic, so no gate of the base
+computes them alone. The ECO therefore leaves the base stall as it is and gates the ready flop's
+input with the new terms. A count of 0 also satisfies the credit term, so the result is the patched
+RTL's stall.
+
+.. list-table:: Spares of each change
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Change
+     - Logic
+     - Spares, nearest to the logic they join
+   * - Credit term
+     - one 4-input NOR per bank on count bits 3 to 1, two NORs over the banks
+     - 10 NOR4 from groups around the credit counters
+   * - Hold term
+     - two NOR4 and a NAND over the request lines, three spare flops for the history, a NOR4 over
+       line and history
+     - 3 NOR4, 1 AND-OR-invert as NAND2, 3 flops, near the request register
+   * - Ready input
+     - 4-input NAND of the old input and the three clear terms, and an inverter
+     - 1 NAND4 and 1 inverter beside the ready flop
+   * - Saturation flag
+     - per lane two NAND4 or four NAND2, a NOR per lane, two NORs over the lanes, AND-ORs that
+       qualify the hit with ``hub_valid`` and not ``hub_reply`` and keep the flag until a read
+     - the hub cluster (10 NAND4, 10 AND-OR-invert, 10 NOR4, 6 AND-OR, 5 inverters) and one of its
+       ``clk_acq`` flops
+   * - ``REVISION``
+     - bit 4's read gate moves to a tie-high net
+     - no cell
 
 Floorplan
 ---------
