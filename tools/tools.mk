@@ -42,6 +42,9 @@ endef
 
 # LAYOUT
 LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
+# laypnr's detailed_route cures antenna violations with diodes of its own unless told to bridge them in metal, which
+# a metal-only ECO must do
+ECO_ROUTE_OPTIONS := -bridge_antennas
 
 # SIMULATION
 # The SRAM model's timing checks mean nothing in a zero-delay run
