@@ -353,7 +353,7 @@ computes them alone. The ECO therefore leaves the base stall as it is and gates 
 input with the new terms. A count of 0 also satisfies the credit term, so the result is the patched
 RTL's stall.
 
-.. list-table:: Spares of each change
+.. list-table:: Spares of each change (``runs/eco-stall.rst``, ``runs/eco-flag.rst``)
    :header-rows: 1
    :widths: 18 52 30
 
@@ -361,23 +361,30 @@ RTL's stall.
      - Logic
      - Spares, nearest to the logic they join
    * - Credit term
-     - one 4-input NOR per bank on count bits 3 to 1, two NORs over the banks
-     - 10 NOR4 from groups around the credit counters
+     - per bank a NOR4 of count bit 3 and the OR of bits 2 and 1, which reset to one and are held as
+       their complement, so an AND-OR-invert used as a NAND2 gives their OR; two NOR4 over the banks
+     - 10 NOR4 and 8 AND-OR-invert from the groups around the credit counters
    * - Hold term
-     - two NOR4 and a NAND over the request lines, three spare flops for the history, a NOR4 over
-       line and history
-     - 3 NOR4, 1 AND-OR-invert as NAND2, 3 flops, near the request register
+     - two NOR4 and an AND-OR-invert as NAND2 over the request lines, three spare flops on
+       ``clk_acq`` for the history, reset with the request register, and a NOR4 over line and history
+     - 3 NOR4, 1 AND-OR-invert and 3 flops of the groups beside the request register
    * - Ready input
-     - 4-input NAND of the old input and the three clear terms, and an inverter
+     - NAND4 of the old input and the three clear terms, and an inverter
      - 1 NAND4 and 1 inverter beside the ready flop
    * - Saturation flag
-     - per lane two NAND4 or four NAND2, a NOR per lane, two NORs over the lanes, AND-ORs that
-       qualify the hit with ``hub_valid`` and not ``hub_reply`` and keep the flag until a read
-     - the hub cluster (10 NAND4, 10 AND-OR-invert, 10 NOR4, 6 AND-OR, 5 inverters) and one of its
+     - lanes 0 to 4 two NAND4 each, lanes 5 and 6 four AND-OR-inverts as NAND2, lane 7 two of those
+       and two AND-ORs as AND2 behind inverters; a NOR4 per lane, two NOR4 and two inverters over
+       the lanes, AND-ORs that qualify the hit with ``hub_valid`` and not ``hub_reply`` and keep the
+       flag until a ``STATUS`` read
+     - the hub cluster: 10 NAND4, 10 AND-OR-invert, 10 NOR4, 6 AND-OR, 5 inverters and one of its
        ``clk_acq`` flops
    * - ``REVISION``
-     - bit 4's read gate moves to a tie-high net
+     - bit 4's read gate moves from a tie-low to a tie-high net of the same field
      - no cell
+
+The stall takes 27 cells of 15 lattice groups that lie between the request register and the ready
+flop, and the flag 42 cells of the hub cluster, which leaves it four AND-ORs, five inverters and five
+flops.
 
 Floorplan
 ---------

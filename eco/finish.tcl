@@ -58,3 +58,20 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage final
+
+# CHANGED PATHS
+# The worst path through a net that the change drives, at each corner
+set changed [get_nets [lsort -unique $new_nets]]
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    set path [find_timing_paths -through $changed -path_delay $delay -scenes $corner]
+    if {[llength $path] == 0} {
+      puts "ECO: $corner $check no path through the changed nets"
+      continue
+    }
+    puts [format "ECO: %s %s slack %.3f ns through the changed nets, to %s" $corner $check \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    tee -quiet -append -file $build/final_changed.rpt \
+      [list report_checks -through $changed -path_delay $delay -scenes $corner -digits 3]
+  }
+}

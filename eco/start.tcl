@@ -51,8 +51,10 @@ proc register_q {name} {
 }
 
 # TOUCHED NETS
-# Nets whose pins change lose their wires and are routed again at the end
+# Nets whose pins change lose their wires and are routed again at the end. The nets that the change drives are kept
+# apart for the report of its paths.
 set touched [dict create]
+set new_nets {}
 
 proc new_net {role} {
   set net [odb::dbNet_create $::block "eco_$role"]
@@ -60,6 +62,7 @@ proc new_net {role} {
     eco_error "net eco_$role exists already"
   }
   dict set ::touched [$net getName] $net
+  lappend ::new_nets [$net getName]
   return $net
 }
 
@@ -201,6 +204,7 @@ proc drive {inst role} {
 proc flop_output {inst} {
   set net [[$inst findITerm Q] getNet]
   dict set ::touched [$net getName] $net
+  lappend ::new_nets [$net getName]
   return $net
 }
 

@@ -8,3 +8,6 @@ global route and repair,2.148,0.000,0.100,3,,946349
 detailed route,2.148,0.000,0.100,,69,946375
 final (extracted),2.172,0.000,0.066,,69,946375
 whole sign-off (make signoff, clean clone),2.178,0.000,0.073,0,0,946360
+ECO stall on the base (extracted),2.172,0.000,0.066,,69,946375
+ECO flag on the base (extracted),2.172,0.000,0.066,,69,946375
+ECO revision B: stall then flag (extracted),2.172,0.000,0.066,,69,946375
