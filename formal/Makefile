@@ -23,6 +23,8 @@ cycle:
 	@$(CHECK) rast_cycle_depth6 rast_cycle.m pass DEPTH=6
 	@$(CHECK) rast_cycle_depth6_b rast_cycle.m pass DEPTH=6 STALL_AT_ONE=true
 	@$(CHECK) rast_cycle_three_words rast_cycle.m pass DEPTH=4 WORDS=3 DRAIN_CHECK=false
+	@$(CHECK) rast_cycle_three_words_live rast_cycle.m pass DEPTH=4 WORDS=3 COUNT_MAX=2
+	@$(CHECK) rast_cycle_three_words_live_b rast_cycle.m pass DEPTH=4 WORDS=3 COUNT_MAX=2 STALL_AT_ONE=true
 	@$(CHECK) rast_cycle_return_register rast_cycle.m pass DEPTH=4 RETURN_REGISTER=true
 	@$(CHECK) rast_cycle_write_after_read rast_cycle.m pass DEPTH=4 READ_TO_WRITE=1
 

@@ -117,6 +117,17 @@ begin
          & !write_in_flight(now, now.entries[e].address);
 end;
 
+-- B rule: the readout holds the bank port from the issue of a read-and-clear
+-- (its request raised) to the edge that samples its SRAM write.
+function port_held(now: State): boolean;
+begin
+  return now.sweep_request
+         | (now.read.valid & now.read.kind = ReadClear)
+         | (READ_TO_WRITE = 3
+            & ((now.dout.valid & now.dout.kind = ReadClear)
+               | (now.sum.valid & now.sum.kind = ReadClear)));
+end;
+
 function any_entry_can_issue(now: State): boolean;
 begin
   return exists e: EntryIndex do entry_can_issue(now, e) end;
@@ -524,7 +535,7 @@ ruleset offer: 0..WORDS; start_sweep: boolean; pick: 0..DEPTH do
 
     -- registered ready from the count and the front pipeline of the last cycle
     if STALL_AT_ONE then
-      state.ready := last.front_count = 0 & last.credit > 1 & !last.sweep_request;
+      state.ready := last.front_count = 0 & last.credit > 1 & !port_held(last);
     else
       state.ready := last.front_count = 0 & last.credit > 0;
     end;
