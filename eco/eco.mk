@@ -1,3 +1,4 @@
+# The rules below expand the flow's variables as they are read, so this file is included after flow/stages.mk
 ECO_BUILD := build/eco
 ECO_VARIANTS := stall flag b
 ECO_THREADS := $(THREADS)
