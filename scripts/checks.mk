@@ -77,3 +77,29 @@ check-reset-x-bad:
 	  > $(CHECK_CUT)/both.log 2>&1 || status=$$?; \
 	grep '^XCHECK' $(CHECK_CUT)/both.log; \
 	test $$status -eq 1 && grep -q '^XCHECK-ERROR: .* is X' $(CHECK_CUT)/both.log
+
+# GDS XOR
+# Revision B against the base on every layer below Metal1
+CHECK_XOR := $(CHECK_BUILD)/xor
+XOR_BASE ?= $(FLOW_FINAL_GDS)
+XOR_REVISION ?= build/eco/b/final.gds
+XOR_RUN = timeout 1800 $(KLAYOUT) -zz -r scripts/gds_xor.py -rd tech=$(KIT)/sg13g2.lyt -rd threads=$(THREADS)
+
+.PHONY: check-xor check-xor-bad
+
+check-xor: $(XOR_BASE) $(XOR_REVISION)
+	mkdir -p $(CHECK_XOR)
+	$(XOR_RUN) -rd base=$(XOR_BASE) -rd revision=$(XOR_REVISION) 2>&1 | tee $(CHECK_XOR)/xor.txt
+
+# A copy of the revision with one scan flop moved by a site must fail on the front end
+CHECK_XOR_BAD := $(CHECK_BUILD)/xor_bad
+CHECK_XOR_MOVED := sg13g2_sdfrbpq_1
+check-xor-bad: $(XOR_BASE) $(XOR_REVISION)
+	rm -rf $(CHECK_XOR_BAD)
+	mkdir -p $(CHECK_XOR_BAD)
+	$(KLAYOUT) -zz -r scripts/gds_move.py -rd gds=$(XOR_REVISION) -rd out=$(CHECK_XOR_BAD)/moved.gds \
+	  -rd cell=$(CHECK_XOR_MOVED) -rd dx=0.48
+	status=0; $(XOR_RUN) -rd base=$(XOR_BASE) -rd revision=$(CHECK_XOR_BAD)/moved.gds > $(CHECK_XOR_BAD)/xor.txt 2>&1 \
+	  || status=$$?; \
+	grep '^XOR-\|DIFFERS' $(CHECK_XOR_BAD)/xor.txt; \
+	test $$status -eq 1 && grep -q '^XOR-FAIL: Activ' $(CHECK_XOR_BAD)/xor.txt
