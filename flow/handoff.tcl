@@ -31,17 +31,17 @@ if {$step eq "constraints"} {
     set file [open $handoff/rast_$mode.sdc w]
     puts -nonewline $file [flatten constraints/rast_$mode.sdc]
     close $file
-  }
 
-  # The timing models take the functional constraints without drivers, since a driving cell on the clock ports would
-  # count into every arc. The port delays are the chip's side of each path and are left out too.
-  set file [open $handoff/rast_model.sdc w]
-  foreach line [split [string trimright [flatten constraints/rast_func.sdc] \n] \n] {
-    if {![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s} $line]} {
-      puts $file $line
+    # The timing models take each mode's constraints without drivers, since a driving cell on the clock ports would
+    # count into every arc. The port delays are the chip's side of each path and are left out too.
+    set file [open $handoff/rast_${mode}_model.sdc w]
+    foreach line [split [string trimright [flatten constraints/rast_$mode.sdc] \n] \n] {
+      if {![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s} $line]} {
+        puts $file $line
+      }
     }
+    close $file
   }
-  close $file
   exit 0
 }
 
@@ -57,8 +57,9 @@ if {$step eq "abstract"} {
   exit 0
 }
 
-# ONE CORNER
-# Each corner's model is written in a session of its own, so that no clock-to-output of one corner reaches another's
+# ONE CORNER AND MODE
+# Each corner's model is written in a session of its own, so that no clock-to-output of one corner reaches another's.
+# The functional session extracts the corner's parasitics, and the shift session reads them.
 set libraries [dict create \
   slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
   typ [list sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib] \
@@ -67,21 +68,24 @@ if {[dict exists $libraries $step]} {
   foreach library [dict get $libraries $step] {
     read_liberty $platform/lib/$library
   }
+  set mode $::env(HANDOFF_MODE)
   read_db $build/final.odb
   set ::clock_tree_built 1
-  tee -variable sdc_messages [list read_sdc $handoff/rast_model.sdc]
+  tee -variable sdc_messages [list read_sdc $handoff/rast_${mode}_model.sdc]
   if {[regexp {(WARNING|ERROR)} $sdc_messages]} {
-    fail "$handoff/rast_model.sdc does not read cleanly"
+    fail "$handoff/rast_${mode}_model.sdc does not read cleanly"
   }
   source $platform/setRC.tcl
 
   # The model is timed on the parasitics that the hand-off carries. The rules are nominal only, so the slow and
   # fast corners take its capacitance times 1.12 and 0.88, as sign-off does.
-  set cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $step]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $handoff/rast_${step}_nominal.spef
-  exec python3 flow/spef_scale.py $handoff/rast_${step}_nominal.spef $cap_scale $handoff/rast_$step.spef
-  file delete $handoff/rast_${step}_nominal.spef
+  if {$mode eq "func"} {
+    set cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $step]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $handoff/rast_${step}_nominal.spef
+    exec python3 flow/spef_scale.py $handoff/rast_${step}_nominal.spef $cap_scale $handoff/rast_$step.spef
+    file delete $handoff/rast_${step}_nominal.spef
+  }
   read_spef $handoff/rast_$step.spef
 
   # Every driver with a load has parasitics. The spare cells' open outputs have none.
@@ -106,7 +110,7 @@ if {[dict exists $libraries $step]} {
     exit 1
   }
 
-  write_timing_model -library_name rast_$step $handoff/rast_$step.lib
+  write_timing_model -library_name rast_${mode}_$step $handoff/rast_${mode}_$step.lib
   exit 0
 }
 
@@ -117,7 +121,7 @@ if {$step ne "check"} {
 # CHECK OF THE VIEWS
 set views {rast.lef rast.v rast.gds rast_func.sdc rast_shift.sdc}
 foreach corner {slow typ fast} {
-  lappend views rast_$corner.lib rast_$corner.spef
+  lappend views rast_func_$corner.lib rast_shift_$corner.lib rast_$corner.spef
 }
 foreach view $views {
   if {![file exists $handoff/$view] || [file size $handoff/$view] == 0} {
@@ -142,26 +146,29 @@ proc part {path start count} {
 }
 
 # Netlist ports, bit by bit
-set netlist [read_text $handoff/rast.v]
-if {![regexp {module rast \(([^;]*)\);} $netlist -> port_list] || ![regexp {endmodule\s*$} $netlist]} {
-  fail "$handoff/rast.v holds no whole module rast"
-}
-set ports {}
-foreach name [split [string map {, " "} $port_list]] {
-  if {$name eq ""} {
-    continue
+proc netlist_ports {path} {
+  set netlist [read_text $path]
+  if {![regexp {module rast \(([^;]*)\);} $netlist -> port_list] || ![regexp {endmodule\s*$} $netlist]} {
+    fail "$path holds no whole module rast"
   }
-  if {[regexp "\\n\\s*(input|output|inout)\\s+\\\[(\\d+):(\\d+)\\\]\\s+$name;" $netlist -> direction high low]} {
-    for {set bit $low} {$bit <= $high} {incr bit} {
-      lappend ports "$name\[$bit\]"
+  set ports {}
+  foreach name [split [string map {, " "} $port_list]] {
+    if {$name eq ""} {
+      continue
     }
-  } elseif {[regexp "\\n\\s*(input|output|inout)\\s+$name;" $netlist]} {
-    lappend ports $name
-  } else {
-    fail "$handoff/rast.v: port $name has no declaration"
+    if {[regexp "\\n\\s*(input|output|inout)\\s+\\\[(\\d+):(\\d+)\\\]\\s+$name;" $netlist -> direction high low]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend ports "$name\[$bit\]"
+      }
+    } elseif {[regexp "\\n\\s*(input|output|inout)\\s+$name;" $netlist]} {
+      lappend ports $name
+    } else {
+      fail "$path: port $name has no declaration"
+    }
   }
+  return [lsort $ports]
 }
-set ports [lsort $ports]
+set ports [netlist_ports $handoff/rast.v]
 puts "HANDOFF: rast.v has [llength $ports] ports"
 
 proc compare {view names} {
@@ -225,15 +232,18 @@ puts "HANDOFF: rast.lef is $width by $height um, signal pins on layers: $pin_lay
 
 # Liberty pins
 foreach corner {slow typ fast} {
-  set liberty [read_text $handoff/rast_$corner.lib]
-  if {[regexp -all {\{} $liberty] != [regexp -all {\}} $liberty] || ![regexp {\}\s*$} $liberty] ||
-      ![regexp "cell \\(\"rast\"\\)" $liberty]} {
-    fail "$handoff/rast_$corner.lib holds no whole cell rast"
-  }
-  set pins [lmap {match name} [regexp -all -inline {\n\s*pin\("([^"]+)"\)} $liberty] { set name }]
-  compare $handoff/rast_$corner.lib $pins
-  if {![regexp {pg_pin\("VDD"\)} $liberty] || ![regexp {pg_pin\("VSS"\)} $liberty]} {
-    fail "$handoff/rast_$corner.lib: no supply pins"
+  foreach mode {func shift} {
+    set model $handoff/rast_${mode}_$corner.lib
+    set liberty [read_text $model]
+    if {[regexp -all {\{} $liberty] != [regexp -all {\}} $liberty] || ![regexp {\}\s*$} $liberty] ||
+        ![regexp "cell \\(\"rast\"\\)" $liberty] || ![regexp "\nlibrary \\(rast_${mode}_$corner\\)" $liberty]} {
+      fail "$model holds no whole cell rast in library rast_${mode}_$corner"
+    }
+    set pins [lmap {match name} [regexp -all -inline {\n\s*pin\("([^"]+)"\)} $liberty] { set name }]
+    compare $model $pins
+    if {![regexp {pg_pin\("VDD"\)} $liberty] || ![regexp {pg_pin\("VSS"\)} $liberty]} {
+      fail "$model: no supply pins"
+    }
   }
 }
 puts "HANDOFF: each model lists the [llength $ports] ports"
@@ -253,6 +263,64 @@ foreach mode {func shift} {
   if {[regexp {\n\s*source\s+[^/\s]} $sdc] || ![regexp {create_clock -name clk_acq} $sdc]} {
     fail "$handoff/rast_$mode.sdc still sources project files or has no clocks"
   }
+}
+
+# The text of each LEF pin, by name
+proc lef_pins {path} {
+  set pins [dict create]
+  set pin ""
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      dict set pins $pin ""
+    } elseif {$pin ne ""} {
+      dict append pins $pin $line\n
+      if {$line eq "  END $pin"} {
+        set pin ""
+      }
+    }
+  }
+  return $pins
+}
+
+# REVISION AGAINST THE BASE
+# A revision keeps the base's ports and pin shapes, is clean in the XOR below Metal1 and has rewired spares
+set base ""
+if {[info exists ::env(HANDOFF_BASE)]} {
+  set base $::env(HANDOFF_BASE)
+}
+if {$base ne ""} {
+  foreach view {rast_xor.txt rast_spares.txt} {
+    if {![file exists $handoff/$view] || [file size $handoff/$view] == 0} {
+      fail "$handoff/$view is missing or empty"
+    }
+    lappend views $view
+  }
+  if {[netlist_ports $base/rast.v] ne $ports} {
+    fail "$handoff/rast.v has other ports than $base/rast.v"
+  }
+  set base_pins [lef_pins $base/rast.lef]
+  if {[dict size $base_pins] == 0 || [lef_pins $handoff/rast.lef] ne $base_pins} {
+    fail "$handoff/rast.lef has other pins than $base/rast.lef"
+  }
+  puts "HANDOFF: ports and [dict size $base_pins] LEF pins as in $base"
+
+  set xor [read_text $handoff/rast_xor.txt]
+  if {![regexp {\nXOR: CLEAN below Metal1 [^\n]*} $xor clean] || [regexp {\nXOR-} $xor]} {
+    fail "$handoff/rast_xor.txt is no clean XOR against the base"
+  }
+  puts "HANDOFF: [string trim $clean]"
+
+  set used [dict create]
+  foreach line [split [read_text $handoff/rast_spares.txt] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] == 7 && [lindex $fields 5] ne "free"} {
+      dict incr used [lindex $fields 5]
+    }
+  }
+  if {[dict size $used] == 0} {
+    fail "$handoff/rast_spares.txt shows no used spare"
+  }
+  puts "HANDOFF: spares used by change: $used"
 }
 
 foreach view $views {

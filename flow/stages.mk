@@ -192,41 +192,55 @@ clock-report-bad: $(FLOW_PLACED)
 	grep '^CLOCK-ERROR' $(FLOW_BUILD)/clock_report_bad.log; test $$status -eq 1
 
 # HAND-OFF VIEWS
-# The views of the routed block for chip integration, read from the final database
-HANDOFF_BUILD := build/handoff
+# The views of a routed block for chip integration, read from the final database in HANDOFF_SOURCE, so that the same
+# rules serve the revision B folder
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_SOURCE ?= $(FLOW_BUILD)
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_ENV = FLOW_BUILD=$(FLOW_BUILD) HANDOFF_BUILD=$(HANDOFF_BUILD)
+HANDOFF_MODES := func shift
+HANDOFF_ENV = FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BUILD)
 HANDOFF_SDC := $(HANDOFF_BUILD)/rast_func.sdc $(HANDOFF_BUILD)/rast_shift.sdc
+HANDOFF_MODEL_SDC := $(HANDOFF_BUILD)/rast_func_model.sdc $(HANDOFF_BUILD)/rast_shift_model.sdc
 HANDOFF_VIEWS := $(HANDOFF_BUILD)/rast.lef $(HANDOFF_BUILD)/rast.v $(HANDOFF_BUILD)/rast.gds $(HANDOFF_SDC) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/rast_$(corner).lib $(HANDOFF_BUILD)/rast_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/rast_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/rast_$(mode)_$(corner).lib))
 FLOW_BUILD_DIRS += $(HANDOFF_BUILD)
 
 .PHONY: handoff handoff-check-bad
 
-$(HANDOFF_SDC) $(HANDOFF_BUILD)/rast_model.sdc &: $(SDC_FILES) flow/handoff.tcl
+$(HANDOFF_SDC) $(HANDOFF_MODEL_SDC) &: $(SDC_FILES) flow/handoff.tcl
 	mkdir -p $(HANDOFF_BUILD)
 	$(HANDOFF_ENV) HANDOFF_STEP=constraints $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/constraints.log
 
-$(HANDOFF_BUILD)/rast.lef: $(FLOW_FINAL) flow/handoff.tcl flow/lef_outline.py
+$(HANDOFF_BUILD)/rast.lef: $(HANDOFF_SOURCE)/final.odb flow/handoff.tcl flow/lef_outline.py
 	mkdir -p $(HANDOFF_BUILD)
 	$(HANDOFF_ENV) HANDOFF_STEP=abstract $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/abstract.log
 	$(PYTHON) flow/lef_outline.py $@
 
-# One session a corner, with only that corner's libraries loaded
-$(HANDOFF_BUILD)/rast_%.lib $(HANDOFF_BUILD)/rast_%.spef: $(FLOW_FINAL) $(HANDOFF_BUILD)/rast_model.sdc flow/handoff.tcl flow/spef_scale.py
-	$(HANDOFF_ENV) HANDOFF_STEP=$* $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/$*.log
+# One session a corner and mode, with only that corner's libraries loaded. The functional session extracts the
+# parasitics and the shift session reads them.
+$(HANDOFF_BUILD)/rast_func_%.lib $(HANDOFF_BUILD)/rast_%.spef: $(HANDOFF_SOURCE)/final.odb \
+    $(HANDOFF_BUILD)/rast_func_model.sdc flow/handoff.tcl flow/spef_scale.py
+	$(HANDOFF_ENV) HANDOFF_STEP=$* HANDOFF_MODE=func $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/func_$*.log
+
+$(HANDOFF_BUILD)/rast_shift_%.lib: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_BUILD)/rast_%.spef \
+    $(HANDOFF_BUILD)/rast_shift_model.sdc flow/handoff.tcl
+	$(HANDOFF_ENV) HANDOFF_STEP=$* HANDOFF_MODE=shift $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(HANDOFF_BUILD)/shift_$*.log
 
 # The routed netlist as the flow wrote it, without fill cells or supply pins, like the kit's cell models
-$(HANDOFF_BUILD)/rast.v: $(FLOW_FINAL_NETLIST)
+$(HANDOFF_BUILD)/rast.v: $(HANDOFF_SOURCE)/final.v
 	mkdir -p $(HANDOFF_BUILD)
 	cp $< $@
 
-$(HANDOFF_BUILD)/rast.gds: $(FLOW_FINAL_GDS)
+$(HANDOFF_BUILD)/rast.gds: $(HANDOFF_SOURCE)/final.gds
 	mkdir -p $(HANDOFF_BUILD)
 	cp $< $@
 
-$(HANDOFF_BUILD)/check.log: $(HANDOFF_VIEWS) flow/handoff.tcl
-	$(HANDOFF_ENV) HANDOFF_STEP=check $(LAYOUT) flow/handoff.tcl 2>&1 | tee $@
+# HANDOFF_BASE names the base's views, against which a revision's check also holds its ports, pins, XOR and spares
+HANDOFF_BASE ?=
+HANDOFF_REVISION_VIEWS = $(if $(HANDOFF_BASE),$(HANDOFF_BUILD)/rast_xor.txt $(HANDOFF_BUILD)/rast_spares.txt)
+$(HANDOFF_BUILD)/check.log: $(HANDOFF_VIEWS) $(HANDOFF_REVISION_VIEWS) flow/handoff.tcl
+	$(HANDOFF_ENV) HANDOFF_BASE=$(HANDOFF_BASE) HANDOFF_STEP=check $(LAYOUT) flow/handoff.tcl 2>&1 | tee $@
 
 handoff: $(HANDOFF_BUILD)/check.log
 
@@ -238,7 +252,7 @@ handoff-check-bad: $(HANDOFF_VIEWS)
 	for view in $(notdir $(HANDOFF_VIEWS)); do ln -s ../$$view $(HANDOFF_BAD)/$$view; done
 	rm $(HANDOFF_BAD)/rast.lef
 	head -n 1000 $(HANDOFF_BUILD)/rast.lef > $(HANDOFF_BAD)/rast.lef
-	status=0; FLOW_BUILD=$(FLOW_BUILD) HANDOFF_BUILD=$(HANDOFF_BAD) HANDOFF_STEP=check $(LAYOUT) flow/handoff.tcl \
+	status=0; FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BAD) HANDOFF_STEP=check $(LAYOUT) flow/handoff.tcl \
 	  > $(HANDOFF_BAD)/check.log 2>&1 || status=$$?; \
 	grep '^HANDOFF-ERROR' $(HANDOFF_BAD)/check.log; \
 	test $$status -eq 1 && grep -q '^HANDOFF-ERROR: .*/rast.lef holds no whole macro rast' $(HANDOFF_BAD)/check.log
