@@ -87,9 +87,11 @@ XOR_RUN = timeout 1800 $(KLAYOUT) -zz -r scripts/gds_xor.py -rd tech=$(KIT)/sg13
 
 .PHONY: check-xor check-xor-bad
 
-check-xor: $(XOR_BASE) $(XOR_REVISION)
+$(CHECK_XOR)/xor.txt: $(XOR_BASE) $(XOR_REVISION) scripts/gds_xor.py
 	mkdir -p $(CHECK_XOR)
-	$(XOR_RUN) -rd base=$(XOR_BASE) -rd revision=$(XOR_REVISION) 2>&1 | tee $(CHECK_XOR)/xor.txt
+	$(XOR_RUN) -rd base=$(XOR_BASE) -rd revision=$(XOR_REVISION) 2>&1 | tee $@
+
+check-xor: $(CHECK_XOR)/xor.txt
 
 # A copy of the revision with one scan flop moved by a site must fail on the front end
 CHECK_XOR_BAD := $(CHECK_BUILD)/xor_bad
