@@ -81,6 +81,16 @@ foreach name $names {
 }
 puts "SPARE: [dict size $used] of [dict size $base_cells] spare cells used"
 
+# A cell that a change used alone and the revision leaves as it was shows that the changes were not merged as made
+dict for {change cells} $change_cells {
+  foreach name [dict keys $cells] {
+    set before [expr {[dict exists $base_cells $name] ? [dict get $base_cells $name] : ""}]
+    if {![dict exists $used $name] && [llength [rewired $before [dict get $cells $name]]] > 0} {
+      puts "SPARE: $name is used by $change alone but not by the revision"
+    }
+  }
+}
+
 # HAND-OFF MAP
 # Every spare cell of the revision, with its place, and the change that used it
 if {[info exists map]} {
@@ -116,17 +126,17 @@ if {$cut < 0} {
 }
 set rst [string range $text 0 [expr {$cut - 1}]]
 append rst "$marker by scripts/spare_report.tcl from the spare tables that scripts/spare_map.tcl\n"
-append rst "   writes of each database (make $doc). They are not edited by hand.\n\n"
+append rst "   writes of each database (make spare-map). They are not edited by hand.\n\n"
 
 # Used spares
 append rst "Used spares\n~~~~~~~~~~~\n\n"
-append rst ".. list-table::\n   :header-rows: 1\n\n"
-append rst "   * - Change\n     - Cell\n     - Type\n     - Place (um)\n     - Pins rewired\n"
+append rst ".. csv-table::\n   :header: \"Change\", \"Cell\", \"Type\", \"x (um)\", \"y (um)\", \"Pins rewired\"\n"
+append rst "   :widths: 10 34 14 12 12 18\n\n"
 foreach name [lsort -dictionary [dict keys $used]] {
   lassign [dict get $used $name] by pins
   set cell [expr {[dict exists $revision_cells $name] ? [dict get $revision_cells $name] : [dict get $base_cells $name]}]
   lassign $cell group cell_name master x y
-  append rst "   * - $by\n     - ``$name``\n     - [short $master]\n     - $x, $y\n     - [join $pins {, }]\n"
+  append rst "   $by, $name, [short $master], $x, $y, \"[join $pins {, }]\"\n"
 }
 append rst \n
 
@@ -143,23 +153,24 @@ dict for {name cell} $base_cells {
   dict lappend groups $group $name
 }
 set untouched 0
-set untouched_hub 0
+set hub_gates 0
+set hub_flops 0
 dict for {group members} $groups {
   set touched 0
   foreach name $members {
     if {[dict exists $used $name]} {
       set touched 1
+    } elseif {[string match spare_hub_* $group] && ![string match *_tie* $name]} {
+      incr [expr {[string match *_flop* $name] ? "hub_flops" : "hub_gates"}]
     }
   }
   if {!$touched} {
     incr untouched
-    if {[string match spare_hub_* $group]} {
-      incr untouched_hub
-    }
   }
 }
 append rst "Left for a later stepping\n~~~~~~~~~~~~~~~~~~~~~~~~~\n\n"
-append rst "[dict size $groups] groups, of which $untouched are untouched ($untouched_hub of them in the hub cluster).\n\n"
+append rst "Of [dict size $groups] groups, $untouched are untouched. "
+append rst "The hub cluster keeps $hub_gates gates and $hub_flops flops.\n\n"
 append rst ".. list-table::\n   :header-rows: 1\n\n"
 append rst "   * - Type\n     - Placed\n     - Used\n     - Left\n"
 foreach master [lsort [dict keys $placed]] {
