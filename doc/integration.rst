@@ -1,8 +1,10 @@
 Integration notes
 =================
 
-These notes are for the chip team that places four copies of ``rast``, one per input channel.
-The figures come from the routed block of ``runs/route-first.rst`` unless another run is named.
+These notes are for the chip team that places four copies of ``rast``, one per input channel. The
+block is delivered in two revisions, the base and the metal-only revision B. Both have the same
+outline, pins, timing budgets and layout below Metal1. The figures come from the routed block of
+``runs/route-first.rst`` unless another run is named.
 
 Outline and placement
 ---------------------
@@ -19,6 +21,64 @@ The block is an L. Its bounding box is 2,750.40 x 2,750.40 um, and the northeast
 - Signals use Metal2 to Metal5. TopMetal1 carries the block's supply straps, and TopMetal2 is left
   free for the chip.
 
+Four copies
+-----------
+
+The chip carries one copy for each input channel. All four are the same block, so the chip uses one
+revision for all of them. Each copy needs its own connections:
+
+- An acquisition controller in its notch, on the record pins, with ``clk_acq`` and ``rst_acq_n``.
+- A display link on its south edge, with ``clk_disp`` and ``rst_disp_n``.
+- Its own eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``), ``scan_en`` and ``scan_mode``.
+  The chip may chain copies together, but each copy's chain 7 runs on ``clk_disp``.
+- Its own feed from the chip's TopMetal2 grid, described below.
+
+Firmware tells the revisions apart by ``REVISION``, which each copy answers on its own readout
+stream.
+
+Revisions
+---------
+
+Revision B changes only metal and vias. Its ports, pins, LEF, timing budgets and scan chains are
+those of the base, and its GDS equals the base's on every layer below Metal1. The chip's B stepping
+can therefore keep every front-end mask of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Base
+     - Revision B
+   * - ``REVISION`` register
+     - 0x000000A0
+     - 0x000000B0
+   * - ``STATUS`` bit 8
+     - Reads zero
+     - ``SATURATED``, sticky, cleared by a read of ``STATUS``
+   * - ``rec_ready``
+     - Falls when a bank has no free entry
+     - Also falls when a bank has one free entry, and while the readout holds a bank port
+   * - Ports and pins
+     - 157 ports
+     - The same, checked against the base's views by ``make handoff-b``
+   * - GDS below Metal1
+     - The reference
+     - Equal to the base (``make check-xor``)
+
+What the chip must do for each change:
+
+- Stall rule. The acquisition controller must accept ``rec_ready`` falling more often than in the
+  base. The port's timing and its valid/ready handshake are unchanged. The controller's owners
+  approve this rule only after base silicon, so a chip that carries revision B must be built with
+  a controller that has been checked against it.
+- Saturation flag. Nothing at the chip's level. Display firmware reads ``STATUS`` bit 8, which
+  reads zero in the base.
+- Revision field. Firmware that must behave differently on the two revisions reads ``REVISION``.
+
+``doc/interface.rst`` gives the behaviour of revision B at the ports and registers, and
+``doc/spares.rst`` the spare cells that it uses.
+
 Power
 -----
 
@@ -32,6 +92,19 @@ the first at 75 um from the block's south edge (``POWER_FEED_PITCH`` and ``POWER
 the Makefile). That gives 486 feed points on each net. A coarser chip grid needs the analysis to
 be run again with its pitch. The limit of 3% static drop per rail applies to the block alone here.
 In the chip, the drop of the chip grid adds to it, and the chip team must budget the two together.
+Revision B keeps the base's straps and its feed points, since the change does not touch TopVia1 or
+TopMetal1.
+
+Fill and density
+----------------
+
+The block's rows are closed with filler cells, but the block carries no metal, active or poly
+fill, and we have not run the kit's density rules on it. The chip fills the whole die, the block
+included, and checks density there.
+
+Fill inside the block's outline must be the same in both steppings on every layer below Metal1
+(active and poly fill), or the chip's B stepping would need new front-end masks. We suggest that the
+chip keeps its front-end fill of the base and fills only metal again for revision B.
 
 Clocks and resets
 -----------------
@@ -88,25 +161,41 @@ Test
   resets straight from the pins to the flops and keeps the clock gates open.
 - Chains 0 to 6 are clocked by ``clk_acq`` and hold 1,276 or 1,277 flops each. Chain 7 is clocked
   by ``clk_disp`` and holds 105. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The flow
-  writes the chain order to ``build/flow/scan_chains.txt``.
+  writes the chain order to ``build/flow/scan_chains.txt``. Revision B rewires spare flops that sit
+  on the chains, but keeps every chain's order and length.
 - The SRAMs' BIST ports are tied off. The SRAMs are tested through the functional path.
+
+The chip times scan shift with the shift-mode models (``rast_shift_*.lib``) and capture and normal
+operation with the functional ones (``rast_func_*.lib``). The two are written from the two modes'
+constraints, one session per corner, and differ in the reset inputs. In shift mode each reset
+reaches the flops of both clocks directly, so ``rst_acq_n`` and ``rst_disp_n`` carry a setup arc
+to both ``clk_acq`` and ``clk_disp``. In functional mode each reset has an arc only to its own
+clock, through its synchronizer. The scan-in and scan-out arcs come out the same in both models,
+although functional mode holds ``scan_en`` low.
+
+``scan_en`` and ``scan_mode`` have no arcs in either model, because each mode holds them constant.
+The chip must let them settle before the first clock edge of the mode that follows, as a tester
+does with a dead cycle between shift and capture.
 
 Spare cells
 -----------
 
 Spare groups lie on a 120 um lattice over the standard-cell rows, with a cluster of at least 70
 gate equivalents and six flops beside the readout hub. Every standard cell has a group within
-100 um. The flow writes the spare-cell map, one cell a line with its place, to
-``build/flow/spare_map.txt``.
+100 um. ``doc/spares.rst`` maps every group, the cells that revision B uses and what is left, from
+the routed databases. The hand-off of revision B carries the same map, one cell a line.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block to ``build/handoff/`` and checks that the LEF's
-pins equal the netlist's ports and that every timing model lists every port.
+``make handoff`` writes the views of the routed base to ``build/handoff/``, and ``make handoff-b``
+those of revision B to ``build/handoff_b/``. Each check holds the LEF's pins to the netlist's ports
+and makes sure that every timing model lists every port. The check of revision B also holds its
+ports and LEF pins to the base's, and wants a clean XOR and a spare map with used cells.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 30 52
 
    * - View
      - File
@@ -122,9 +211,10 @@ pins equal the netlist's ports and that every timing model lists every port.
      - ``rast.v``
      - Routed netlist without fill cells and without supply pins.
    * - Timing models
-     - ``rast_slow.lib``, ``rast_typ.lib``, ``rast_fast.lib``
-     - Functional mode only, clock insertion included. Early and late arcs differ by about 1 ps,
-       so the chip must apply its own 5% derates to the block.
+     - ``rast_func_slow.lib``, ``rast_func_typ.lib``, ``rast_func_fast.lib``,
+       ``rast_shift_slow.lib``, ``rast_shift_typ.lib``, ``rast_shift_fast.lib``
+     - One per mode and corner, clock insertion included. Early and late arcs differ by about
+       1 ps, so the chip must apply its own 5% derates to the block.
    * - Parasitics
      - ``rast_slow.spef``, ``rast_typ.spef``, ``rast_fast.spef``
      - The platform's RC rules hold one nominal model. As in sign-off, the slow view carries
@@ -133,13 +223,21 @@ pins equal the netlist's ports and that every timing model lists every port.
    * - Constraints
      - ``rast_func.sdc``, ``rast_shift.sdc``
      - The project's constraints with their sourced parts inlined. They still source the
-       sign-off command's SDC procedures for ``at_mean_arrival``.
+       sign-off command's SDC procedures for ``at_mean_arrival``. Both revisions use the same
+       constraints.
+   * - Spare map
+     - ``rast_spares.txt``
+     - Revision B only. Every spare cell with its place and the change that used it.
+   * - XOR result
+     - ``rast_xor.txt``
+     - Revision B only. The comparison with the base below Metal1.
 
-The figures below were taken from the models written on nominal parasitics at every corner,
-before the corner scaling. The scaling moves the slow ``rec_ready`` by about 70 ps and the fast
-``rec_data[0]`` hold by about 20 ps, by a trial on this layout.
+The figures below were read from the models at an input transition of 0 and a load of 10 fF.
+The models of both revisions were written on the routed base of ``runs/route-first.rst`` and the
+revision B database of ``runs/eco-b-views.rst``. Base and revision B agree within 10 ps on every
+figure of the table, and the two modes agree on all but the reset arcs.
 
-.. list-table:: Timing model figures (10 fF load, ns)
+.. list-table:: Timing model figures, base (ns)
    :header-rows: 1
 
    * - Figure
@@ -147,21 +245,41 @@ before the corner scaling. The scaling moves the slow ``rec_ready`` by about 70 
      - typ
      - fast
    * - ``rec_ready`` clock to output, rise
-     - 2.152
+     - 2.225
      - 1.379
-     - 0.936
+     - 0.906
    * - ``out_valid`` clock to output, rise
-     - 1.492
+     - 1.548
      - 0.942
-     - 0.624
+     - 0.601
+   * - ``scan_out[0]`` clock to output, rise
+     - 2.448
+     - 1.502
+     - 0.976
    * - ``rec_data[0]`` hold
-     - 0.942
-     - 0.625
-     - 0.433
+     - 0.979
+     - 0.621
+     - 0.412
+   * - ``scan_in[0]`` hold
+     - 0.841
+     - 0.562
+     - 0.391
    * - ``clk_acq`` latency, max and min
-     - 1.654, 1.030
+     - 1.707, 1.063
      - 1.062, 0.662
-     - 0.718, 0.456
+     - 0.696, 0.441
+   * - ``rst_acq_n`` setup to ``clk_acq``, functional
+     - -0.216
+     - -0.156
+     - -0.112
+   * - ``rst_acq_n`` setup to ``clk_acq``, shift
+     - 4.965
+     - 3.020
+     - 1.914
+   * - ``rst_acq_n`` setup to ``clk_disp``, shift
+     - 3.308
+     - 2.004
+     - 1.271
 
 The spread of ``clk_acq`` latency comes from the SRAM clocks, which lead the bank registers by
 about 0.5 ns at the slow corner on purpose.
