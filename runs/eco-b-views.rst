@@ -49,8 +49,9 @@ configuration compares with (33,649 cells, 31,919 logic cells, against 33,645 an
 base RTL).
 
 The design description of revision B was not yet in the tree. For this run it was a copy of
-``design.json`` with the files of ``build/eco/rtl_b/``, from which these three checks take the
-top, the clocks and the resets. The other checks of the configuration were not run.
+``design.json`` with the files of ``build/eco/rtl_b/``. The description written for the B bench
+has the same top, files, clocks and resets, and differs only in its bench and model, which these
+three checks do not read. The other checks of the configuration were not run.
 
 Spares and scan chains
 ----------------------
