@@ -45,6 +45,8 @@ synth: $(SYNTH_NETLIST)
 # FLOW_PLACED_DEF, FLOW_FINAL (the last stage) and FLOW_BUILD_DIRS
 -include flow/stages.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+-include eco/views.mk
 
 # EQUIVALENCE
 # make eq EQ_NETLIST=... proves a later netlist of the flow, whose scan outputs the chains drive

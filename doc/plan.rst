@@ -170,9 +170,10 @@ Flow control
 
 The expander holds a credit counter per bank. It counts the free entries not yet claimed by words
 in flight, and this is what "free entries" means in the stall rules. ``rec_ready`` drops, registered,
-when any bank's count is zero or the front pipeline is holding a beat. The zero test of each count
-and the OR that forms the stall are kept as plain logic next to the ready flop, because the B
-stepping edits them.
+when any bank's count is zero or the front pipeline is holding a beat. The RTL writes the zero test
+of each count and the OR that forms the stall as plain logic next to the ready flop, for the B
+stepping. Synthesis merged them into the rest of the ready logic, so the B stepping gates the ready
+flop's input instead (see B stepping).
 
 The credit loop L runs from the edge that sends a word and takes its credit to the first edge at
 which a send can reuse it:
