@@ -297,6 +297,32 @@ the readout is idle. A longer span takes up to two cycles in some banks and may 
 A sweep takes a bank port for each word and may lower ``rec_ready`` while it runs. A sweep sends at
 most one word per ``clk_disp`` cycle.
 
+Sweep rate
+~~~~~~~~~~
+
+A sweep issues one read-and-clear every two ``clk_acq`` cycles, which is the read-slot rate of a
+bank, and its words reach the FIFO with one constant latency. With ``out_ready`` held high they
+therefore leave one every two ``clk_acq`` cycles, each at the first ``clk_disp`` edge that finds it
+in the output stage. At the nominal clocks ``out_valid`` is low in about one ``clk_disp`` cycle of
+three during a sweep, never in two cycles in a row.
+
+A read-and-clear goes ahead of the coalescer at every bank port, so record traffic does not slow a
+sweep. The one exception is a word that has a read-modify-write of its own in flight when the sweep
+reaches it, which waits for one read slot. The figures below hold for a sweep in which no header is
+taken after its ``SWEEP_START`` and no hit lands on a word while the sweep reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Sweep with ``out_ready`` held high
+     - Figure
+   * - Time between two raster words issued
+     - 2 ``clk_acq`` cycles (20 ns)
+   * - First raster word out to word 8,191 out
+     - 8,191 intervals of 20 ns (163.82 us), within one ``clk_disp`` period, which is 12,286 or
+       12,287 ``clk_disp`` cycles
+
 Resets
 ------
 

@@ -19,6 +19,9 @@ package rast_model_pkg;
   localparam bit [31:0] REVISION_VALUE = 32'h0000_00A0;
   localparam int        RATIO_MIN      = 16;
 
+  // TIMING FIGURES
+  localparam int SWEEP_WORD_CYCLES   = 2;     // clk_acq cycles between the raster words of a sweep
+
   // sticky status bit states
   localparam int STICKY_CLEAR   = 0;
   localparam int STICKY_SET     = 1;

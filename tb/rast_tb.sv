@@ -148,6 +148,14 @@ module rast_tb;
   int     sweep_requests = 0;
   longint words_taken = 0;
 
+  bit     sweep_timed = 0;            // no beat, reset or low out_ready since the SWEEP_START
+  bit     sweep_beside_records = 0;   // beats taken now hit only columns the sweep is far from
+  longint sweep_first_cycle = 0;
+  real    sweep_first_ns = 0.0;
+  int     sweeps_timed = 0;
+  longint sweep_cycles_seen = 0;
+  real    sweep_elapsed_ns = 0.0;
+
   bit     tail_open = 0;
   int     tail_base = 0;
   int     tail_taken = 0;
@@ -183,6 +191,8 @@ module rast_tb;
   function automatic void finish_now();
     $display("summary: test %s seed %0d, %0d beats, %0d raster words, %0d frames, %0d cut by rst_acq_n, %0d aborted by rst_disp_n, %0d end markers, %0d replies (%0d lost to resets)",
              test_name, seed, beats_taken, words_taken, frames_done, tails_cut, frames_aborted, markers_taken, replies_taken, replies_lost);
+    $display("sweep rate: %0d sweeps timed, the last one %.3f ns (%0d clk_disp cycles) from its first word to its last",
+             sweeps_timed, sweep_elapsed_ns, sweep_cycles_seen);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -335,6 +345,8 @@ module rast_tb;
     int flushed_before;
 
     beats_taken++;
+    if (sweep_open && !sweep_beside_records)
+      sweep_timed = 0;
     if (trace)
       $display("%.3f take beat header %0b data %016h", $realtime, beat.header, beat.data);
 
@@ -402,6 +414,7 @@ module rast_tb;
       fail("bench: SWEEP_START sent within the display reset's synchronizer margin");
     tail_settle();
     sweep_open = 1;
+    sweep_timed = 1;
     frame_words = 0;
     sweep_start_ns = $realtime;
     model.sweep_begin();
@@ -418,6 +431,8 @@ module rast_tb;
 
   always @(posedge clk_disp) begin
     disp_cycle++;
+    if (sweep_open && out_ready !== 1'b1)
+      sweep_timed = 0;
     if (armed) begin
       if (rst_disp_n === 1'b0) begin
         if ($realtime - disp_fall_ns > 0.1 && out_valid !== 1'b0)
@@ -485,6 +500,7 @@ module rast_tb;
     if (!sweep_open && race_pending) begin
       race_pending = 0;
       sweep_open = 1;
+      sweep_timed = 0;
       frame_words = 0;
       sweep_start_ns = $realtime;
       model.sweep_begin();
@@ -505,18 +521,39 @@ module rast_tb;
         fail($sformatf("%s after a stopped sweep: expected %016h or zero, got %016h", word_text(word), probe_expected[word], data));
       end
     end
+    if (word == 0) begin
+      sweep_first_cycle = disp_cycle;
+      sweep_first_ns = $realtime;
+    end
     model.word_bounds(word, low, high);
     if (!model.check_word(word, data))
       fail($sformatf("%s: expected %s, got %016h", word_text(word), bounds_text(low, high), data));
     if (last != (word == WORDS - 1))
       fail($sformatf("out_last is %0b on %s", last, word_text(word)));
     frame_words++;
+    if (word == WORDS - 1 && sweep_timed)
+      check_sweep_rate();
     if (word == WORDS - 1 || last) begin
       model.sweep_end();
       sweep_open = 0;
       last_sweep_close_ns = $realtime;
       frames_done++;
     end
+  endfunction
+
+  // A sweep sends one word every two clk_acq cycles, so its first and last words are 8,191 such
+  // intervals apart, each of them seen at the next clk_disp edge.
+  function automatic void check_sweep_rate();
+    real expected_ns;
+    real elapsed_ns;
+    expected_ns = real'((WORDS - 1) * SWEEP_WORD_CYCLES) * acq_period;
+    elapsed_ns = $realtime - sweep_first_ns;
+    sweeps_timed++;
+    sweep_cycles_seen = disp_cycle - sweep_first_cycle;
+    sweep_elapsed_ns = elapsed_ns;
+    if (elapsed_ns <= expected_ns - disp_period || elapsed_ns >= expected_ns + disp_period)
+      fail($sformatf("sweep took %.3f ns (%0d clk_disp cycles) from its first word to its last, expected %.3f ns within one clk_disp period",
+                     elapsed_ns, sweep_cycles_seen, expected_ns));
   endfunction
 
   function automatic void take_marker(bit [63:0] data);
@@ -1055,6 +1092,9 @@ module rast_tb;
     wait_acq(50);
     queue_sweep();
     wait_idle();
+    $display("FIGURE sweep_ns %0d", longint'(sweep_elapsed_ns));
+    if (sweeps_timed != 1)
+      fail("bench: the workload's sweep was not timed");
     queue_read(ADDR_STATUS);
     queue_read(ADDR_REVISION);
     wait_idle();
@@ -1291,6 +1331,43 @@ module rast_tb;
     $display("sweep_stream: %0d SWEEP_START ignored during sweeps, %0d reads among the records", sweeps_ignored, stream_reads);
     if (sweeps_ignored != 2)
       fail($sformatf("bench: %0d SWEEP_START ignored, 2 planned", sweeps_ignored));
+
+    sweep_beside_records_phase();
+  endtask
+
+  // SWEEP BESIDE RECORDS
+  // Records stream into columns 384 to 503 while the sweep reads the first 200 columns, so that
+  // every bank is busy with increments but none of them meets a word the sweep is reading. The
+  // sweep must keep its rate.
+  task automatic sweep_beside_records_phase();
+    int timed_before;
+    longint beats_before;
+    wait_idle();
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+    queue_ratio(16);
+    wait_beats();
+    timed_before = sweeps_timed;
+    start_sweep();
+    sweep_beside_records = 1;
+    beats_before = beats_taken;
+    while (frame_words < 200 * GROUPS) begin
+      if (beat_queue.size() < 40)
+        queue_record(stim_rng.range(384, 440), stim_rng.range(8, 64), SHAPE_BAND, 30, 57);
+      @(posedge clk_acq);
+    end
+    wait_beats();
+    if (frame_words >= 320 * GROUPS)
+      fail($sformatf("bench: records still taken when the sweep had sent %0d words", frame_words));
+    $display("sweep beside records: %0d beats taken during the sweep", beats_taken - beats_before);
+    wait_sweep();
+    sweep_beside_records = 0;
+    if (sweeps_timed != timed_before + 1)
+      fail("bench: the sweep beside records was not timed");
+
+    // settle the hits that this sweep may or may not have read
+    queue_sweep();
+    wait_idle();
   endtask
 
   // ACQUISITION RESET
