@@ -376,6 +376,45 @@ minimum length.
 Both together act as ``rst_acq_n`` alone, with the display side reset as well, so no end marker is
 sent.
 
+Release
+~~~~~~~
+
+Edges are counted from a reset's release, the first edge after it being edge 1. Each reset
+synchronizer releases its domain at its second edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Released
+     - Port
+     - Rises at
+   * - ``rst_acq_n``, alone or together with ``rst_disp_n``
+     - ``rec_ready``
+     - ``clk_acq`` edge 1,027
+   * - ``rst_acq_n``, alone or together with ``rst_disp_n``
+     - ``out_valid`` for the reply to a ``REG_READ`` offered from the first cycle
+     - ``clk_disp`` edge 779 to 781
+   * - ``rst_disp_n`` alone
+     - ``rec_ready`` behind a ``REG_READ`` held by the reset
+     - ``clk_acq`` edge 5 to 7
+   * - ``rst_disp_n`` alone
+     - ``out_valid`` for that ``REG_READ``'s reply
+     - ``clk_disp`` edge 12
+
+After ``rst_acq_n`` the banks write the raster from edge 3 to edge 1,026, one word each per edge, and
+``rec_ready`` rises at the next edge. A ``REG_READ`` offered then is taken at edge 1,028, reaches the
+readout at edge 1,030 and is written into the FIFO at edge 1,035. After ``rst_disp_n`` the display
+domain's release reaches ``clk_acq`` through a two-stage synchronizer. The readout runs from the
+edge after that, takes the held ``REG_READ`` one edge later (``rec_ready`` rises at the same edge) and
+writes the reply into the FIFO five edges after that. In both cases the FIFO's write pointer reaches
+the display side through two synchronizer stages and one more register, so ``out_valid`` rises at the
+fourth ``clk_disp`` edge after the write.
+
+The ranges come from the phase between the two clocks, at the nominal clocks. A synchronizer whose
+input changes inside its first stage's sampling window may take one edge more, so in silicon each
+crossing on a path may add one edge of its receiving clock.
+
 Revision B
 ----------
 

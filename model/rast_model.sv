@@ -22,6 +22,16 @@ package rast_model_pkg;
   // TIMING FIGURES
   localparam int SWEEP_WORD_CYCLES   = 2;     // clk_acq cycles between the raster words of a sweep
 
+  // Edges are counted from a reset's release, the first edge after it being edge 1, at the nominal
+  // clocks
+  localparam int ACQ_READY_EDGE      = 1027;  // rec_ready after rst_acq_n, raster clear included
+  localparam int ACQ_REPLY_EDGE_MIN  = 779;   // out_valid for a REG_READ offered at once, clk_disp
+  localparam int ACQ_REPLY_EDGE_MAX  = 781;
+  localparam int DISP_READY_EDGE_MIN = 5;     // rec_ready behind a REG_READ held by rst_disp_n, clk_acq
+  localparam int DISP_READY_EDGE_MAX = 7;
+  localparam int DISP_REPLY_EDGE_MIN = 12;    // out_valid for its reply, clk_disp
+  localparam int DISP_REPLY_EDGE_MAX = 12;
+
   // sticky status bit states
   localparam int STICKY_CLEAR   = 0;
   localparam int STICKY_SET     = 1;

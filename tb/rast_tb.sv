@@ -261,6 +261,8 @@ module rast_tb;
         if (clear_wait <= CLEAR_CYCLES)
           fail($sformatf("rec_ready rose %0d cycles after rst_acq_n rose, before the raster could be cleared", clear_wait - 1));
         clear_cycles_seen = clear_wait - 1;
+        if (clear_cycles_seen != ACQ_READY_EDGE)
+          fail($sformatf("rec_ready rose at clk_acq edge %0d after rst_acq_n rose, not at edge %0d", clear_cycles_seen, ACQ_READY_EDGE));
         acq_clearing = 0;
       end else if (clear_wait > READY_LIMIT) begin
         fail("rec_ready did not rise after rst_acq_n");
@@ -1496,6 +1498,8 @@ module rast_tb;
     queue_read(ADDR_STATUS);
     queue_sweep();
     wait_idle();
+
+    acq_release_trials(0);
   endtask
 
   // DISPLAY RESET
@@ -1607,6 +1611,8 @@ module rast_tb;
     // SWEEP_START taken from one edge before to four edges after the fall
     for (int trial = 0; trial < 18; trial++)
       disp_race_trial(trial % 6 - 1, 0.25 + real'(trial / 6) * 3.4);
+
+    disp_release_trials();
   endtask
 
   // The SWEEP_START is taken at clk_acq edge `take_edge` counted from the fall of rst_disp_n: 1 is the
@@ -1733,6 +1739,115 @@ module rast_tb;
     queue_read(ADDR_STATUS);
     queue_sweep();
     wait_idle();
+
+    acq_release_trials(1);
+  endtask
+
+  // RELEASE FIGURES
+  task automatic edges_to_ready(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk_acq);
+      edges++;
+      #(0.1);
+    end while (rec_ready !== 1'b1 && edges < READY_LIMIT);
+  endtask
+
+  task automatic edges_to_valid(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk_disp);
+      edges++;
+      #(0.1);
+    end while (out_valid !== 1'b1 && edges < READY_LIMIT);
+  endtask
+
+  function automatic void check_edge(string what, int edge_seen, int low, int high);
+    if (edge_seen < low || edge_seen > high)
+      fail($sformatf("%s rose at edge %0d after the release, outside %0d to %0d", what, edge_seen, low, high));
+  endfunction
+
+  // A REG_READ offered from the first cycle after rst_acq_n (with rst_disp_n too when both is set),
+  // released at 40 phases 1 ns apart against clk_disp
+  task automatic acq_release_trials(bit both);
+    int ready_edge;
+    int valid_edge;
+    int valid_min;
+    int valid_max;
+    valid_min = READY_LIMIT;
+    valid_max = 0;
+    for (int step = 0; step < 40; step++) begin
+      wait_idle();
+      ready_mode = READY_HIGH;
+      acq_reset_assert();
+      if (both)
+        disp_reset_assert();
+      #(RESET_MIN_NS);
+      queue_read(ADDR_REVISION);
+      @(posedge clk_disp);
+      #(real'(step) + 0.25);
+      if (both)
+        disp_reset_release();
+      acq_reset_release();
+      fork
+        edges_to_ready(ready_edge);
+        edges_to_valid(valid_edge);
+      join
+      check_edge("rec_ready", ready_edge, ACQ_READY_EDGE, ACQ_READY_EDGE);
+      check_edge("out_valid for the first REG_READ's reply", valid_edge, ACQ_REPLY_EDGE_MIN, ACQ_REPLY_EDGE_MAX);
+      if (valid_edge < valid_min)
+        valid_min = valid_edge;
+      if (valid_edge > valid_max)
+        valid_max = valid_edge;
+    end
+    wait_idle();
+    $display("release of %0s: rec_ready at clk_acq edge %0d, the reply's out_valid at clk_disp edges %0d to %0d",
+             both ? "both resets" : "rst_acq_n", ready_edge, valid_min, valid_max);
+  endtask
+
+  // A REG_READ held by rst_disp_n, released at 40 phases 1 ns apart against clk_disp
+  task automatic disp_release_trials();
+    int ready_edge;
+    int valid_edge;
+    int ready_min;
+    int ready_max;
+    int valid_min;
+    int valid_max;
+    ready_min = READY_LIMIT;
+    ready_max = 0;
+    valid_min = READY_LIMIT;
+    valid_max = 0;
+    for (int step = 0; step < 40; step++) begin
+      wait_idle();
+      ready_mode = READY_HIGH;
+      disp_reset_assert();
+      #(SYNC_MARGIN_NS + 20.0);
+      queue_read(ADDR_REVISION);
+      wait_beats();
+      #(RESET_MIN_NS);
+      if (rec_ready !== 1'b0)
+        fail("bench: rec_ready is high behind the REG_READ held by rst_disp_n");
+      @(posedge clk_disp);
+      #(real'(step) + 0.25);
+      disp_reset_release();
+      fork
+        edges_to_ready(ready_edge);
+        edges_to_valid(valid_edge);
+      join
+      check_edge("rec_ready behind the held REG_READ", ready_edge, DISP_READY_EDGE_MIN, DISP_READY_EDGE_MAX);
+      check_edge("out_valid for the held REG_READ's reply", valid_edge, DISP_REPLY_EDGE_MIN, DISP_REPLY_EDGE_MAX);
+      if (ready_edge < ready_min)
+        ready_min = ready_edge;
+      if (ready_edge > ready_max)
+        ready_max = ready_edge;
+      if (valid_edge < valid_min)
+        valid_min = valid_edge;
+      if (valid_edge > valid_max)
+        valid_max = valid_edge;
+    end
+    wait_idle();
+    $display("release of rst_disp_n: rec_ready at clk_acq edges %0d to %0d, the held reply's out_valid at clk_disp edges %0d to %0d",
+             ready_min, ready_max, valid_min, valid_max);
   endtask
 
   // MODEL-CHECKING COUNTEREXAMPLES
