@@ -323,6 +323,35 @@ taken after its ``SWEEP_START`` and no hit lands on a word while the sweep reads
      - 8,191 intervals of 20 ns (163.82 us), within one ``clk_disp`` period, which is 12,286 or
        12,287 ``clk_disp`` cycles
 
+Bursts of tall spans
+~~~~~~~~~~~~~~~~~~~~
+
+The coalescer depth D sets how long a burst of tall spans runs before the banks' credits hold it.
+Short records with spans of up to 57 rows never wait on credits, however many there are, because
+a bank then gets at most one word every two cycles and has at most three credits out (the plan's
+credit loop). A span of more than 57 rows needs two expander cycles and two words in some banks, and
+the front end holds for one of those cycles. Full-height columns at N = 16 therefore pass the
+expander one every three cycles at best, with two words for every bank, while a bank retires one word
+every two cycles.
+
+We count the credits of a bank along the plan's credit loop. Its first credit comes back L = 6 or 7
+cycles after its first word, and one more every two cycles after that. From a count of D = 7 the
+18th word finds no credit when L is 6, and the 16th when L is 7. The expander thus waits for credits
+at the second word of the ninth or the eighth tall column of a burst that starts from an idle block.
+Each entry of depth moves that point by two columns. A few columns are still in the front end when
+the expander waits, so the record port shows the wait later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Record of full-height columns at N = 16, from an idle block, ``rec_valid`` held high
+     - Cycles with ``rec_ready`` low while it is taken
+   * - 10 columns
+     - At most 6, all of them holds of the expander for two-cycle spans
+   * - 12 columns
+     - More than 9, the expander's 9 holds and waits for credits
+
 Resets
 ------
 

@@ -32,6 +32,12 @@ package rast_model_pkg;
   localparam int DISP_REPLY_EDGE_MIN = 12;    // out_valid for its reply, clk_disp
   localparam int DISP_REPLY_EDGE_MAX = 12;
 
+  // Full-height records at N = 16 from an idle block
+  localparam int TALL_BURST_COLUMNS  = 10;    // taken with the expander's holds alone
+  localparam int TALL_BURST_STALLS   = 6;
+  localparam int TALL_LONG_COLUMNS   = 12;    // also waits on credits
+  localparam int TALL_LONG_HOLDS     = 9;
+
   // sticky status bit states
   localparam int STICKY_CLEAR   = 0;
   localparam int STICKY_SET     = 1;

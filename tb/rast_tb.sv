@@ -2038,6 +2038,52 @@ module rast_tb;
     queue_ratio(16);
     queue_sweep();
     wait_idle();
+
+    tall_bursts();
+  endtask
+
+  // TALL BURSTS
+  // Spans over 57 rows take the expander two cycles and send two words to every bank, faster than
+  // a bank retires them, so a burst of them runs on the coalescer's credits.
+  task automatic tall_burst(int columns, int phase, output longint stalls);
+    longint stalls_before;
+    wait_idle();
+    wait_acq(40 + phase);
+    stalls_before = stall_cycles;
+    make_record(stim_rng.range(0, COLUMNS - 1), columns, SHAPE_FULL);
+    record_beats[0].window_open = 1;
+    record_beats[record_beats.size() - 1].window_close = 1;
+    queue_record_beats();
+    wait_beats();
+    stalls = stall_cycles - stalls_before;
+  endtask
+
+  task automatic tall_bursts();
+    longint stalls;
+    longint burst_max;
+    longint long_min;
+    burst_max = 0;
+    long_min = longint'(READY_LIMIT);
+    queue_ratio(16);
+    for (int phase = 0; phase < 4; phase++) begin
+      tall_burst(TALL_BURST_COLUMNS, phase, stalls);
+      if (stalls > burst_max)
+        burst_max = stalls;
+      if (stalls > longint'(TALL_BURST_STALLS))
+        fail($sformatf("%0d full-height columns from an idle block, phase %0d: rec_ready low in %0d cycles, more than %0d",
+                       TALL_BURST_COLUMNS, phase, stalls, TALL_BURST_STALLS));
+      tall_burst(TALL_LONG_COLUMNS, phase, stalls);
+      if (stalls < long_min)
+        long_min = stalls;
+      if (stalls <= longint'(TALL_LONG_HOLDS))
+        fail($sformatf("%0d full-height columns from an idle block, phase %0d: rec_ready low in only %0d cycles, so no credit ran out",
+                       TALL_LONG_COLUMNS, phase, stalls));
+    end
+    $display("FIGURE tall_burst_stall_cycles %0d", burst_max);
+    $display("tall bursts: %0d columns at most %0d stalled cycles, %0d columns at least %0d", TALL_BURST_COLUMNS, burst_max,
+             TALL_LONG_COLUMNS, long_min);
+    queue_sweep();
+    wait_idle();
   endtask
 
   // MIXED
