@@ -297,6 +297,61 @@ the readout is idle. A longer span takes up to two cycles in some banks and may 
 A sweep takes a bank port for each word and may lower ``rec_ready`` while it runs. A sweep sends at
 most one word per ``clk_disp`` cycle.
 
+Sweep rate
+~~~~~~~~~~
+
+A sweep issues one read-and-clear every two ``clk_acq`` cycles, which is the read-slot rate of a
+bank, and its words reach the FIFO with one constant latency. With ``out_ready`` held high they
+therefore leave one every two ``clk_acq`` cycles, each at the first ``clk_disp`` edge that finds it
+in the output stage. At the nominal clocks ``out_valid`` is low in about one ``clk_disp`` cycle of
+three during a sweep, never in two cycles in a row.
+
+A read-and-clear goes ahead of the coalescer at every bank port, so record traffic does not slow a
+sweep. The one exception is a word that has a read-modify-write of its own in flight when the sweep
+reaches it, which waits for one read slot. The figures below hold for a sweep in which no header is
+taken after its ``SWEEP_START`` and no hit lands on a word while the sweep reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Sweep with ``out_ready`` held high
+     - Figure
+   * - Time between two raster words issued
+     - 2 ``clk_acq`` cycles (20 ns)
+   * - First raster word out to word 8,191 out
+     - 8,191 intervals of 20 ns (163.82 us), within one ``clk_disp`` period, which is 12,286 or
+       12,287 ``clk_disp`` cycles
+
+Bursts of tall spans
+~~~~~~~~~~~~~~~~~~~~
+
+The coalescer depth D sets how long a burst of tall spans runs before the banks' credits hold it.
+Short records with spans of up to 57 rows never wait on credits, however many there are, because
+a bank then gets at most one word every two cycles and has at most three credits out (the plan's
+credit loop). A span of more than 57 rows needs two expander cycles and two words in some banks, and
+the front end holds for one of those cycles. Full-height columns at N = 16 therefore pass the
+expander one every three cycles at best, with two words for every bank, while a bank retires one word
+every two cycles.
+
+We count the credits of a bank along the plan's credit loop. Its first credit comes back L = 6 or 7
+cycles after its first word, and one more every two cycles after that. From a count of D = 7 the
+18th word finds no credit when L is 6, and the 16th when L is 7. The expander thus waits for credits
+at the second word of the ninth or the eighth tall column of a burst that starts from an idle block.
+Each entry of depth moves that point by two columns. A few columns are still in the front end when
+the expander waits, so the record port shows the wait later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Record of full-height columns at N = 16, from an idle block, ``rec_valid`` held high
+     - Cycles with ``rec_ready`` low while it is taken
+   * - 10 columns
+     - At most 6, all of them holds of the expander for two-cycle spans
+   * - 12 columns
+     - More than 9, the expander's 9 holds and waits for credits
+
 Resets
 ------
 
@@ -349,6 +404,45 @@ minimum length.
 
 Both together act as ``rst_acq_n`` alone, with the display side reset as well, so no end marker is
 sent.
+
+Release
+~~~~~~~
+
+Edges are counted from a reset's release, the first edge after it being edge 1. Each reset
+synchronizer releases its domain at its second edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Released
+     - Port
+     - Rises at
+   * - ``rst_acq_n``, alone or together with ``rst_disp_n``
+     - ``rec_ready``
+     - ``clk_acq`` edge 1,027
+   * - ``rst_acq_n``, alone or together with ``rst_disp_n``
+     - ``out_valid`` for the reply to a ``REG_READ`` offered from the first cycle
+     - ``clk_disp`` edge 779 to 781
+   * - ``rst_disp_n`` alone
+     - ``rec_ready`` behind a ``REG_READ`` held by the reset
+     - ``clk_acq`` edge 5 to 7
+   * - ``rst_disp_n`` alone
+     - ``out_valid`` for that ``REG_READ``'s reply
+     - ``clk_disp`` edge 12
+
+After ``rst_acq_n`` the banks write the raster from edge 3 to edge 1,026, one word each per edge, and
+``rec_ready`` rises at the next edge. A ``REG_READ`` offered then is taken at edge 1,028, reaches the
+readout at edge 1,030 and is written into the FIFO at edge 1,035. After ``rst_disp_n`` the display
+domain's release reaches ``clk_acq`` through a two-stage synchronizer. The readout runs from the
+edge after that, takes the held ``REG_READ`` one edge later (``rec_ready`` rises at the same edge) and
+writes the reply into the FIFO five edges after that. In both cases the FIFO's write pointer reaches
+the display side through two synchronizer stages and one more register, so ``out_valid`` rises at the
+fourth ``clk_disp`` edge after the write.
+
+The ranges come from the phase between the two clocks, at the nominal clocks. A synchronizer whose
+input changes inside its first stage's sampling window may take one edge more, so in silicon each
+crossing on a path may add one edge of its receiving clock.
 
 Revision B
 ----------

@@ -19,6 +19,25 @@ package rast_model_pkg;
   localparam bit [31:0] REVISION_VALUE = 32'h0000_00A0;
   localparam int        RATIO_MIN      = 16;
 
+  // TIMING FIGURES
+  localparam int SWEEP_WORD_CYCLES   = 2;     // clk_acq cycles between the raster words of a sweep
+
+  // Edges are counted from a reset's release, the first edge after it being edge 1, at the nominal
+  // clocks
+  localparam int ACQ_READY_EDGE      = 1027;  // rec_ready after rst_acq_n, raster clear included
+  localparam int ACQ_REPLY_EDGE_MIN  = 779;   // out_valid for a REG_READ offered at once, clk_disp
+  localparam int ACQ_REPLY_EDGE_MAX  = 781;
+  localparam int DISP_READY_EDGE_MIN = 5;     // rec_ready behind a REG_READ held by rst_disp_n, clk_acq
+  localparam int DISP_READY_EDGE_MAX = 7;
+  localparam int DISP_REPLY_EDGE_MIN = 12;    // out_valid for its reply, clk_disp
+  localparam int DISP_REPLY_EDGE_MAX = 12;
+
+  // Full-height records at N = 16 from an idle block
+  localparam int TALL_BURST_COLUMNS  = 10;    // taken with the expander's holds alone
+  localparam int TALL_BURST_STALLS   = 6;
+  localparam int TALL_LONG_COLUMNS   = 12;    // also waits on credits
+  localparam int TALL_LONG_HOLDS     = 9;
+
   // sticky status bit states
   localparam int STICKY_CLEAR   = 0;
   localparam int STICKY_SET     = 1;

@@ -148,6 +148,14 @@ module rast_tb;
   int     sweep_requests = 0;
   longint words_taken = 0;
 
+  bit     sweep_timed = 0;            // no beat, reset or low out_ready since the SWEEP_START
+  bit     sweep_beside_records = 0;   // beats taken now hit only columns the sweep is far from
+  longint sweep_first_cycle = 0;
+  real    sweep_first_ns = 0.0;
+  int     sweeps_timed = 0;
+  longint sweep_cycles_seen = 0;
+  real    sweep_elapsed_ns = 0.0;
+
   bit     tail_open = 0;
   int     tail_base = 0;
   int     tail_taken = 0;
@@ -183,6 +191,8 @@ module rast_tb;
   function automatic void finish_now();
     $display("summary: test %s seed %0d, %0d beats, %0d raster words, %0d frames, %0d cut by rst_acq_n, %0d aborted by rst_disp_n, %0d end markers, %0d replies (%0d lost to resets)",
              test_name, seed, beats_taken, words_taken, frames_done, tails_cut, frames_aborted, markers_taken, replies_taken, replies_lost);
+    $display("sweep rate: %0d sweeps timed, the last one %.3f ns (%0d clk_disp cycles) from its first word to its last",
+             sweeps_timed, sweep_elapsed_ns, sweep_cycles_seen);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -251,6 +261,8 @@ module rast_tb;
         if (clear_wait <= CLEAR_CYCLES)
           fail($sformatf("rec_ready rose %0d cycles after rst_acq_n rose, before the raster could be cleared", clear_wait - 1));
         clear_cycles_seen = clear_wait - 1;
+        if (clear_cycles_seen != ACQ_READY_EDGE)
+          fail($sformatf("rec_ready rose at clk_acq edge %0d after rst_acq_n rose, not at edge %0d", clear_cycles_seen, ACQ_READY_EDGE));
         acq_clearing = 0;
       end else if (clear_wait > READY_LIMIT) begin
         fail("rec_ready did not rise after rst_acq_n");
@@ -335,6 +347,8 @@ module rast_tb;
     int flushed_before;
 
     beats_taken++;
+    if (sweep_open && !sweep_beside_records)
+      sweep_timed = 0;
     if (trace)
       $display("%.3f take beat header %0b data %016h", $realtime, beat.header, beat.data);
 
@@ -402,6 +416,7 @@ module rast_tb;
       fail("bench: SWEEP_START sent within the display reset's synchronizer margin");
     tail_settle();
     sweep_open = 1;
+    sweep_timed = 1;
     frame_words = 0;
     sweep_start_ns = $realtime;
     model.sweep_begin();
@@ -418,6 +433,8 @@ module rast_tb;
 
   always @(posedge clk_disp) begin
     disp_cycle++;
+    if (sweep_open && out_ready !== 1'b1)
+      sweep_timed = 0;
     if (armed) begin
       if (rst_disp_n === 1'b0) begin
         if ($realtime - disp_fall_ns > 0.1 && out_valid !== 1'b0)
@@ -485,6 +502,7 @@ module rast_tb;
     if (!sweep_open && race_pending) begin
       race_pending = 0;
       sweep_open = 1;
+      sweep_timed = 0;
       frame_words = 0;
       sweep_start_ns = $realtime;
       model.sweep_begin();
@@ -505,18 +523,39 @@ module rast_tb;
         fail($sformatf("%s after a stopped sweep: expected %016h or zero, got %016h", word_text(word), probe_expected[word], data));
       end
     end
+    if (word == 0) begin
+      sweep_first_cycle = disp_cycle;
+      sweep_first_ns = $realtime;
+    end
     model.word_bounds(word, low, high);
     if (!model.check_word(word, data))
       fail($sformatf("%s: expected %s, got %016h", word_text(word), bounds_text(low, high), data));
     if (last != (word == WORDS - 1))
       fail($sformatf("out_last is %0b on %s", last, word_text(word)));
     frame_words++;
+    if (word == WORDS - 1 && sweep_timed)
+      check_sweep_rate();
     if (word == WORDS - 1 || last) begin
       model.sweep_end();
       sweep_open = 0;
       last_sweep_close_ns = $realtime;
       frames_done++;
     end
+  endfunction
+
+  // A sweep sends one word every two clk_acq cycles, so its first and last words are 8,191 such
+  // intervals apart, each of them seen at the next clk_disp edge.
+  function automatic void check_sweep_rate();
+    real expected_ns;
+    real elapsed_ns;
+    expected_ns = real'((WORDS - 1) * SWEEP_WORD_CYCLES) * acq_period;
+    elapsed_ns = $realtime - sweep_first_ns;
+    sweeps_timed++;
+    sweep_cycles_seen = disp_cycle - sweep_first_cycle;
+    sweep_elapsed_ns = elapsed_ns;
+    if (elapsed_ns <= expected_ns - disp_period || elapsed_ns >= expected_ns + disp_period)
+      fail($sformatf("sweep took %.3f ns (%0d clk_disp cycles) from its first word to its last, expected %.3f ns within one clk_disp period",
+                     elapsed_ns, sweep_cycles_seen, expected_ns));
   endfunction
 
   function automatic void take_marker(bit [63:0] data);
@@ -1055,6 +1094,9 @@ module rast_tb;
     wait_acq(50);
     queue_sweep();
     wait_idle();
+    $display("FIGURE sweep_ns %0d", longint'(sweep_elapsed_ns));
+    if (sweeps_timed != 1)
+      fail("bench: the workload's sweep was not timed");
     queue_read(ADDR_STATUS);
     queue_read(ADDR_REVISION);
     wait_idle();
@@ -1291,6 +1333,43 @@ module rast_tb;
     $display("sweep_stream: %0d SWEEP_START ignored during sweeps, %0d reads among the records", sweeps_ignored, stream_reads);
     if (sweeps_ignored != 2)
       fail($sformatf("bench: %0d SWEEP_START ignored, 2 planned", sweeps_ignored));
+
+    sweep_beside_records_phase();
+  endtask
+
+  // SWEEP BESIDE RECORDS
+  // Records stream into columns 384 to 503 while the sweep reads the first 200 columns, so that
+  // every bank is busy with increments but none of them meets a word the sweep is reading. The
+  // sweep must keep its rate.
+  task automatic sweep_beside_records_phase();
+    int timed_before;
+    longint beats_before;
+    wait_idle();
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+    queue_ratio(16);
+    wait_beats();
+    timed_before = sweeps_timed;
+    start_sweep();
+    sweep_beside_records = 1;
+    beats_before = beats_taken;
+    while (frame_words < 200 * GROUPS) begin
+      if (beat_queue.size() < 40)
+        queue_record(stim_rng.range(384, 440), stim_rng.range(8, 64), SHAPE_BAND, 30, 57);
+      @(posedge clk_acq);
+    end
+    wait_beats();
+    if (frame_words >= 320 * GROUPS)
+      fail($sformatf("bench: records still taken when the sweep had sent %0d words", frame_words));
+    $display("sweep beside records: %0d beats taken during the sweep", beats_taken - beats_before);
+    wait_sweep();
+    sweep_beside_records = 0;
+    if (sweeps_timed != timed_before + 1)
+      fail("bench: the sweep beside records was not timed");
+
+    // settle the hits that this sweep may or may not have read
+    queue_sweep();
+    wait_idle();
   endtask
 
   // ACQUISITION RESET
@@ -1419,6 +1498,8 @@ module rast_tb;
     queue_read(ADDR_STATUS);
     queue_sweep();
     wait_idle();
+
+    acq_release_trials(0);
   endtask
 
   // DISPLAY RESET
@@ -1530,6 +1611,8 @@ module rast_tb;
     // SWEEP_START taken from one edge before to four edges after the fall
     for (int trial = 0; trial < 18; trial++)
       disp_race_trial(trial % 6 - 1, 0.25 + real'(trial / 6) * 3.4);
+
+    disp_release_trials();
   endtask
 
   // The SWEEP_START is taken at clk_acq edge `take_edge` counted from the fall of rst_disp_n: 1 is the
@@ -1656,6 +1739,115 @@ module rast_tb;
     queue_read(ADDR_STATUS);
     queue_sweep();
     wait_idle();
+
+    acq_release_trials(1);
+  endtask
+
+  // RELEASE FIGURES
+  task automatic edges_to_ready(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk_acq);
+      edges++;
+      #(0.1);
+    end while (rec_ready !== 1'b1 && edges < READY_LIMIT);
+  endtask
+
+  task automatic edges_to_valid(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk_disp);
+      edges++;
+      #(0.1);
+    end while (out_valid !== 1'b1 && edges < READY_LIMIT);
+  endtask
+
+  function automatic void check_edge(string what, int edge_seen, int low, int high);
+    if (edge_seen < low || edge_seen > high)
+      fail($sformatf("%s rose at edge %0d after the release, outside %0d to %0d", what, edge_seen, low, high));
+  endfunction
+
+  // A REG_READ offered from the first cycle after rst_acq_n (with rst_disp_n too when both is set),
+  // released at 40 phases 1 ns apart against clk_disp
+  task automatic acq_release_trials(bit both);
+    int ready_edge;
+    int valid_edge;
+    int valid_min;
+    int valid_max;
+    valid_min = READY_LIMIT;
+    valid_max = 0;
+    for (int step = 0; step < 40; step++) begin
+      wait_idle();
+      ready_mode = READY_HIGH;
+      acq_reset_assert();
+      if (both)
+        disp_reset_assert();
+      #(RESET_MIN_NS);
+      queue_read(ADDR_REVISION);
+      @(posedge clk_disp);
+      #(real'(step) + 0.25);
+      if (both)
+        disp_reset_release();
+      acq_reset_release();
+      fork
+        edges_to_ready(ready_edge);
+        edges_to_valid(valid_edge);
+      join
+      check_edge("rec_ready", ready_edge, ACQ_READY_EDGE, ACQ_READY_EDGE);
+      check_edge("out_valid for the first REG_READ's reply", valid_edge, ACQ_REPLY_EDGE_MIN, ACQ_REPLY_EDGE_MAX);
+      if (valid_edge < valid_min)
+        valid_min = valid_edge;
+      if (valid_edge > valid_max)
+        valid_max = valid_edge;
+    end
+    wait_idle();
+    $display("release of %0s: rec_ready at clk_acq edge %0d, the reply's out_valid at clk_disp edges %0d to %0d",
+             both ? "both resets" : "rst_acq_n", ready_edge, valid_min, valid_max);
+  endtask
+
+  // A REG_READ held by rst_disp_n, released at 40 phases 1 ns apart against clk_disp
+  task automatic disp_release_trials();
+    int ready_edge;
+    int valid_edge;
+    int ready_min;
+    int ready_max;
+    int valid_min;
+    int valid_max;
+    ready_min = READY_LIMIT;
+    ready_max = 0;
+    valid_min = READY_LIMIT;
+    valid_max = 0;
+    for (int step = 0; step < 40; step++) begin
+      wait_idle();
+      ready_mode = READY_HIGH;
+      disp_reset_assert();
+      #(SYNC_MARGIN_NS + 20.0);
+      queue_read(ADDR_REVISION);
+      wait_beats();
+      #(RESET_MIN_NS);
+      if (rec_ready !== 1'b0)
+        fail("bench: rec_ready is high behind the REG_READ held by rst_disp_n");
+      @(posedge clk_disp);
+      #(real'(step) + 0.25);
+      disp_reset_release();
+      fork
+        edges_to_ready(ready_edge);
+        edges_to_valid(valid_edge);
+      join
+      check_edge("rec_ready behind the held REG_READ", ready_edge, DISP_READY_EDGE_MIN, DISP_READY_EDGE_MAX);
+      check_edge("out_valid for the held REG_READ's reply", valid_edge, DISP_REPLY_EDGE_MIN, DISP_REPLY_EDGE_MAX);
+      if (ready_edge < ready_min)
+        ready_min = ready_edge;
+      if (ready_edge > ready_max)
+        ready_max = ready_edge;
+      if (valid_edge < valid_min)
+        valid_min = valid_edge;
+      if (valid_edge > valid_max)
+        valid_max = valid_edge;
+    end
+    wait_idle();
+    $display("release of rst_disp_n: rec_ready at clk_acq edges %0d to %0d, the held reply's out_valid at clk_disp edges %0d to %0d",
+             ready_min, ready_max, valid_min, valid_max);
   endtask
 
   // MODEL-CHECKING COUNTEREXAMPLES
@@ -1844,6 +2036,52 @@ module rast_tb;
     short_window("one- to three-column records at column 511, N = 16", 16, 511, 200);
 
     queue_ratio(16);
+    queue_sweep();
+    wait_idle();
+
+    tall_bursts();
+  endtask
+
+  // TALL BURSTS
+  // Spans over 57 rows take the expander two cycles and send two words to every bank, faster than
+  // a bank retires them, so a burst of them runs on the coalescer's credits.
+  task automatic tall_burst(int columns, int phase, output longint stalls);
+    longint stalls_before;
+    wait_idle();
+    wait_acq(40 + phase);
+    stalls_before = stall_cycles;
+    make_record(stim_rng.range(0, COLUMNS - 1), columns, SHAPE_FULL);
+    record_beats[0].window_open = 1;
+    record_beats[record_beats.size() - 1].window_close = 1;
+    queue_record_beats();
+    wait_beats();
+    stalls = stall_cycles - stalls_before;
+  endtask
+
+  task automatic tall_bursts();
+    longint stalls;
+    longint burst_max;
+    longint long_min;
+    burst_max = 0;
+    long_min = longint'(READY_LIMIT);
+    queue_ratio(16);
+    for (int phase = 0; phase < 4; phase++) begin
+      tall_burst(TALL_BURST_COLUMNS, phase, stalls);
+      if (stalls > burst_max)
+        burst_max = stalls;
+      if (stalls > longint'(TALL_BURST_STALLS))
+        fail($sformatf("%0d full-height columns from an idle block, phase %0d: rec_ready low in %0d cycles, more than %0d",
+                       TALL_BURST_COLUMNS, phase, stalls, TALL_BURST_STALLS));
+      tall_burst(TALL_LONG_COLUMNS, phase, stalls);
+      if (stalls < long_min)
+        long_min = stalls;
+      if (stalls <= longint'(TALL_LONG_HOLDS))
+        fail($sformatf("%0d full-height columns from an idle block, phase %0d: rec_ready low in only %0d cycles, so no credit ran out",
+                       TALL_LONG_COLUMNS, phase, stalls));
+    end
+    $display("FIGURE tall_burst_stall_cycles %0d", burst_max);
+    $display("tall bursts: %0d columns at most %0d stalled cycles, %0d columns at least %0d", TALL_BURST_COLUMNS, burst_max,
+             TALL_LONG_COLUMNS, long_min);
     queue_sweep();
     wait_idle();
   endtask
