@@ -89,6 +89,8 @@ bench:
 	  tail -1 $$log | grep -qx 'BENCH PASS' || { echo "$$log: no BENCH PASS"; exit 1; }; \
 	done
 
+-include eco/bench_b.mk
+
 # CONTINUOUS INTEGRATION
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 # Targets of the project's own checks

@@ -15,6 +15,6 @@ $(ECO_BENCH_B)/patched: $(ECO_BENCH_B_SOURCES)
 
 # Every run of design_b.json on the patched RTL, as make bench runs the base
 bench-b: $(ECO_BENCH_B)/patched build/eco/rtl_b/patched
-	$(MAKE) bench BENCH_FILES="-f $(ECO_BENCH_B)/files.f" BENCH_RUNS="$(call json,design_b.json,[\"bench\"][\"plusargs\"])"
+	$(MAKE) bench BENCH_FILES="-f $(ECO_BENCH_B)/files.f" BENCH_RUNS="$(call json,design_b.json,["bench"]["plusargs"])"
 
 .PHONY: bench-b

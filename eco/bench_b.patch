@@ -1,11 +1,15 @@
 diff --git a/model/rast_model.sv b/model/rast_model.sv
-index 76a30c2..076949d 100644
+index 76a30c2..0d622d1 100644
 --- a/model/rast_model.sv
 +++ b/model/rast_model.sv
-@@ -19,6 +19,14 @@ package rast_model_pkg;
-   localparam bit [31:0] REVISION_VALUE = 32'h0000_00A0;
-   localparam int        RATIO_MIN      = 16;
+@@ -16,8 +16,15 @@ package rast_model_pkg;
+   localparam bit [7:0] ADDR_STATUS   = 8'h01;
+   localparam bit [7:0] ADDR_REVISION = 8'h02;
  
+-  localparam bit [31:0] REVISION_VALUE = 32'h0000_00A0;
+-  localparam int        RATIO_MIN      = 16;
++  localparam int RATIO_MIN = 16;
++
 +  // steppings, as in bits 7:4 of REVISION
 +  localparam int REVISION_BASE = 'hA;
 +  localparam int REVISION_B    = 'hB;
@@ -13,11 +17,10 @@ index 76a30c2..076949d 100644
 +  // Words that may lie between the readout hub and out_data when a STATUS read is decoded: the
 +  // FIFO's 16 reserved slots, the output stage and a margin for the decode.
 +  localparam int SATURATION_WINDOW = 32;
-+
+ 
    // sticky status bit states
    localparam int STICKY_CLEAR   = 0;
-   localparam int STICKY_SET     = 1;
-@@ -70,6 +78,13 @@ package rast_model_pkg;
+@@ -70,6 +77,13 @@ package rast_model_pkg;
      bit active_value;  // SWEEP_ACTIVE is set by the caller, which knows the timing
      bit active_known;
  
@@ -31,7 +34,7 @@ index 76a30c2..076949d 100644
      // RECORD STATE
      int n;
      int column;
-@@ -85,9 +100,17 @@ package rast_model_pkg;
+@@ -85,9 +99,17 @@ package rast_model_pkg;
      longint hits_added;
  
      function new();
@@ -49,7 +52,7 @@ index 76a30c2..076949d 100644
      function void reset_acq();
        for (int i = 0; i < COUNTERS; i++) begin
          count[i] = 0;
-@@ -103,6 +126,10 @@ package rast_model_pkg;
+@@ -103,6 +125,10 @@ package rast_model_pkg;
        flushed_state = STICKY_CLEAR;
        active_value = 0;
        active_known = 0;
@@ -60,7 +63,7 @@ index 76a30c2..076949d 100644
        column_lo = 0;
        column_hi = 0;
        last_row = 0;
-@@ -210,7 +237,7 @@ package rast_model_pkg;
+@@ -210,7 +236,7 @@ package rast_model_pkg;
        reply.mask = 32'hFFFF_FFFF;
        case (addr)
          ADDR_RATIO: reply.value = 32'(ratio);
@@ -69,7 +72,7 @@ index 76a30c2..076949d 100644
          ADDR_STATUS: begin
            reply.value[0] = active_value;
            reply.mask[0] = active_known;
-@@ -220,16 +247,65 @@ package rast_model_pkg;
+@@ -220,16 +246,65 @@ package rast_model_pkg;
            reply.mask[2] = (flushed_state != STICKY_UNKNOWN);
            aborted_state = STICKY_CLEAR;
            flushed_state = STICKY_CLEAR;
@@ -135,7 +138,7 @@ index 76a30c2..076949d 100644
        for (int w = 0; w < WORDS; w++)
          swept[w] = 0;
      endfunction
-@@ -297,19 +373,29 @@ package rast_model_pkg;
+@@ -297,19 +372,29 @@ package rast_model_pkg;
          lost[index] = pend_taken_max - pend_taken_min;
          pend[index] = 0;
        end
@@ -165,6 +168,116 @@ index 76a30c2..076949d 100644
        for (int w = delivered; w < WORDS; w++) begin
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
+diff --git a/tb/README.rst b/tb/README.rst
+index b4d8e5d..d4e1201 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -251,3 +251,105 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+ (``acq_reset``, ``disp_reset``, ``both_reset``) are also run in the four-state simulator with the
+ ``rast`` instance started from a random two-state value, for several seeds. ``tools/README.rst``
+ gives the command.
++
++Revision B
++----------
++
++The bench checks revision B when it runs with ``+revision=B``. The model then reads
++``REVISION`` as 0xB0 and keeps ``STATUS`` bit 8 (``SATURATED``) as a sticky bit, and the run
++``+test=stepping_b`` becomes available. Without the plusarg every run behaves as on the base. The
++B code stands in ``tb/rast_tb_b.svh``, included by the bench. Revision B's RTL is the base RTL with
++the patches of ``eco/`` applied, and the bench for it is the base bench with ``eco/bench_b.patch``
++applied, so ``design_b.json`` names both copies. ``make bench-b`` makes them and runs every run of
++``design_b.json`` in the simulator.
++
++Sign-off allows twelve runs, so ``design_b.json`` holds the eleven base runs with ``+revision=B``
++and ``stepping_b``. The workload under the B rule is the base workload run with the plusarg. It
++holds the same goals (no stalled cycle over 2,048 columns).
++
++Saturation flag in every run
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++The model sets the flag when a raster word leaves with 255 in any lane, clears it on a ``STATUS``
++read and on ``rst_acq_n``, and keeps it across ``rst_disp_n``. A word reaches the hub before it
++leaves, so its place relative to a read is known only outside a window. Words that leave before
++the read is taken came first. Words more than 32 past the sweep's position at the read (16 FIFO
++slots, the output stage and a margin for the decode) came after. A word in that window that may
++hold 255 leaves the reply's bit 8, and the flag after it, open until a word settles it. Words that a
++display reset may have read and dropped (the 32 past the last word taken) leave the flag open if
++any of them may hold 255.
++
++``stepping_b``
++~~~~~~~~~~~~~~
++
++About 1 ms simulated and 2.5 s in Verilator on the patched RTL.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 22 78
++
++   * - Part
++     - What it checks
++   * - Revision field
++     - ``REVISION`` reads 0xB0 and ``SATURATED`` reads 0 after power-on.
++   * - Credit term
++     - Bursts of 11, 13 and 15 words to bank 0 (columns of rows 0 to 71 at N = 16, then one column
++       of rows 0 to 7), each at both read-slot parities, from an idle block. The bench runs each
++       burst through the plan's credit loop (the send takes its credit, the read is sampled on the
++       first even slot two or more cycles after the send and two after the bank's last read, the
++       credit returns at the write edge three cycles after the read, ``rec_ready`` is low in the
++       cycle after one with a count of 1 or 0). The plan does not give the front end's latency to
++       the send or its pace on columns with two words in a bank, so these and the slot phase are
++       fitted once for all six bursts, and only fits in which some burst reaches exactly one free
++       entry count. Every cycle that the loop holds low must be low, and from the last send on
++       ``rec_ready`` must follow the loop cycle by cycle, release included.
++   * - Hold term
++     - While a sweep issues with ``out_ready`` high, ``rec_ready`` is low in more than half the
++       cycles. When ``out_ready`` falls, ``rec_ready`` rises within 40 cycles and records then
++       stream without a stalled cycle for 400 cycles. Twelve single beats taken from the stopped
++       sweep each let one read-and-clear through, and each lowers ``rec_ready`` once for 4 or 5
++       cycles (issue + 1 to grant + 4). When ``out_ready`` rises, ``rec_ready`` falls within 12
++       cycles.
++   * - Replies
++     - Replies with bytes at 255 (``RATIO`` at 0xFFFF, address and tag 0xFF) set nothing.
++   * - Lanes and banks
++     - Eight words at 255 in one lane each, one in each bank and each lane, in both halves of the
++       row groups, and a full-height column at 254. The sweep stops after each word and two
++       ``STATUS`` reads must show 1 then 0. The words at 254 set nothing.
++   * - Read meets set
++     - Word 0 at 255, ``out_ready`` low, a ``SWEEP_START`` and a ``STATUS`` read offered 0 to 7
++       cycles after it, a second read long after word 0 reached the hub. Exactly one reply must
++       show the flag, and once the first read shows it, it must at every later step. Both outcomes
++       must occur.
++   * - Resets
++     - ``rst_disp_n`` after a word at 255 left (flag kept), long before one (flag clear), with one
++       in the FIFO (dropped, flag set), and with no sweep (flag kept). A word that the stopped sweep
++       read does not set the flag again in the next sweep. ``rst_acq_n`` alone and with
++       ``rst_disp_n`` after a word at 255 left: the first access after the release, a ``STATUS``
++       read, shows the flag clear.
++
++Base runs under revision B
++~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++Every base check stays. In ``sweep_stream`` the ``SWEEP_START`` meant for the middle of a sweep
++is queued without waiting under revision B, since the hold term keeps the record port low while
++the sweep issues. It is then taken when the display stall stops the sweep, and must still be
++ignored (two in the run).
++
++Results on revision B
++~~~~~~~~~~~~~~~~~~~~~
++
++With ``eco/stall.patch`` and ``eco/flag.patch`` applied, all twelve runs of ``design_b.json`` pass
++in Verilator. In ``stepping_b`` one fit explains all six bursts: 8 cycles from the
++``RECORD_START`` to the first send and 3 cycles a column. The bursts bring bank 0 down to 2, 1,
++1, 1, 1 and 0 free entries. A sweep with ``out_ready`` high held ``rec_ready`` low in 998 of 998
++cycles, and ``rec_ready`` rose 23 cycles after ``out_ready`` fell. A ``STATUS`` read taken 1 to
++4 cycles after the ``SWEEP_START`` showed the flag clear and the next read showed it set. A read
++offered later was taken only after the sweep stopped (39 or 40 cycles), and showed it set.
++
++On the base RTL with ``+revision=B`` every run that reads ``REVISION`` fails on its value. There
++``stepping_b`` fails the revision field, the credit term (no fit), the hold term's share of low
++cycles, the single beats and the re-issue, every read at which the flag must show 1, the word
++dropped by ``rst_disp_n`` and every step of the read meeting the set. The checks that the base
++meets as well (records resume and stream when the display link stops a sweep) fail when
++``out_ready`` is left high instead, so that the sweep never stops.
 diff --git a/tb/files.f b/tb/files.f
 index 7f31c1a..115bb0f 100644
 --- a/tb/files.f
@@ -215,10 +328,10 @@ index c896937..9dad14d 100644
      ready_mode = READY_HIGH;
 diff --git a/tb/rast_tb_b.svh b/tb/rast_tb_b.svh
 new file mode 100644
-index 0000000..237596a
+index 0000000..5906db7
 --- /dev/null
 +++ b/tb/rast_tb_b.svh
-@@ -0,0 +1,701 @@
+@@ -0,0 +1,697 @@
 +  // REVISION B
 +  // Runs and checks of the B stepping, included in rast_tb. They need +revision=B, which also
 +  // switches the model to revision B for every other run.
@@ -252,17 +365,14 @@ index 0000000..237596a
 +  end
 +
 +  // Low pulses of rec_ready within cycles first to last, which must both be in the log
-+  function automatic void ready_pulses(longint first, longint last, ref int widths[$], output longint first_low);
++  function automatic void ready_pulses(longint first, longint last, ref int widths[$]);
 +    int width;
 +    widths.delete();
 +    width = 0;
-+    first_low = -1;
 +    if (last - first >= longint'(READY_LOG_CYCLES))
 +      fail("bench: rec_ready log too short for the window");
 +    for (longint c = first; c <= last; c++) begin
 +      if (ready_low_log[log_index(c)]) begin
-+        if (first_low < 0)
-+          first_low = c;
 +        width++;
 +      end else if (width > 0) begin
 +        widths.push_back(width);
@@ -588,7 +698,6 @@ index 0000000..237596a
 +  task automatic b_hold_term();
 +    longint first;
 +    longint stalls_before;
-+    longint first_low;
 +    longint low_cycles;
 +    int widths[$];
 +    int waited;
@@ -648,7 +757,7 @@ index 0000000..237596a
 +      #(1.0);
 +      ready_mode = READY_LOW;
 +      wait_acq(60);
-+      ready_pulses(first, acq_cycle - 1, widths, first_low);
++      ready_pulses(first, acq_cycle - 1, widths);
 +      $display("hold term: one word taken, rec_ready low for %s cycles", widths_text(widths));
 +      if (widths.size() != 1 || widths[0] < HOLD_MIN_CYCLES || widths[0] > HOLD_MAX_CYCLES)
 +        fail($sformatf("one word taken from a stopped sweep: rec_ready low for %s cycles, once for %0d or %0d expected",
