@@ -169,10 +169,10 @@ index 76a30c2..0d622d1 100644
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
 diff --git a/tb/README.rst b/tb/README.rst
-index b4d8e5d..d4e1201 100644
+index b4d8e5d..e3b2540 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -251,3 +251,105 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+@@ -251,3 +251,107 @@ In gate-level simulation every run starts from random states. For the RTL, the r
  (``acq_reset``, ``disp_reset``, ``both_reset``) are also run in the four-state simulator with the
  ``rast`` instance started from a random two-state value, for several seeds. ``tools/README.rst``
  gives the command.
@@ -248,7 +248,8 @@ index b4d8e5d..d4e1201 100644
 +       must occur.
 +   * - Resets
 +     - ``rst_disp_n`` after a word at 255 left (flag kept), long before one (flag clear), with one
-+       in the FIFO (dropped, flag set), and with no sweep (flag kept). A word that the stopped sweep
++       in the FIFO (dropped, flag set), and with no sweep (flag kept). Records held at the port by
++       the sweep stream from 100 ns after the fall (five beats in ten cycles). A word that the stopped sweep
 +       read does not set the flag again in the next sweep. ``rst_acq_n`` alone and with
 +       ``rst_disp_n`` after a word at 255 left: the first access after the release, a ``STATUS``
 +       read, shows the flag clear.
@@ -276,8 +277,9 @@ index b4d8e5d..d4e1201 100644
 +``stepping_b`` fails the revision field, the credit term (no fit), the hold term's share of low
 +cycles, the single beats and the re-issue, every read at which the flag must show 1, the word
 +dropped by ``rst_disp_n`` and every step of the read meeting the set. The checks that the base
-+meets as well (records resume and stream when the display link stops a sweep) fail when
-+``out_ready`` is left high instead, so that the sweep never stops.
++meets as well (records resume and stream when the display link or a display reset stops a sweep)
++fail when ``out_ready`` is left high instead, or when the reset comes only after the check, so that
++the sweep never stops.
 diff --git a/tb/files.f b/tb/files.f
 index 7f31c1a..115bb0f 100644
 --- a/tb/files.f
@@ -328,10 +330,10 @@ index c896937..9dad14d 100644
      ready_mode = READY_HIGH;
 diff --git a/tb/rast_tb_b.svh b/tb/rast_tb_b.svh
 new file mode 100644
-index 0000000..5906db7
+index 0000000..696e1ff
 --- /dev/null
 +++ b/tb/rast_tb_b.svh
-@@ -0,0 +1,697 @@
+@@ -0,0 +1,709 @@
 +  // REVISION B
 +  // Runs and checks of the B stepping, included in rast_tb. They need +revision=B, which also
 +  // switches the model to revision B for every other run.
@@ -925,6 +927,7 @@ index 0000000..5906db7
 +    int word_d;
 +    bit [31:0] values[$];
 +    bit [7:0] tag;
++    longint taken_before;
 +
 +    word_a = word_of(10, 8 * 3 + 1);
 +    word_b = word_of(150, 8 * 12 + 6);
@@ -935,11 +938,22 @@ index 0000000..5906db7
 +    queue_hits(300, 8 * 7 + 0, SATURATION_HITS);
 +    wait_idle();
 +
-+    // rst_disp_n after a saturated word left: the flag stays
++    // rst_disp_n after a saturated word left: the flag stays. Records wait at the port while the
++    // sweep holds the banks, and stream once the reset has stopped it and its last reads have
++    // written.
 +    ready_mode = READY_HIGH;
 +    start_sweep();
 +    wait_words(word_a + 1);
-+    disp_pulse(RESET_MIN_NS);
++    queue_record(200, 100, SHAPE_BAND, 50, 57);
++    wait_acq(20);
++    disp_reset_assert();
++    #(SYNC_MARGIN_NS + 40.0);
++    taken_before = beats_taken;
++    wait_acq(10);
++    if (beats_taken - taken_before < 5)
++      fail($sformatf("records stalled after rst_disp_n stopped a sweep: %0d beats in 10 cycles", beats_taken - taken_before));
++    #(RESET_MIN_NS - SYNC_MARGIN_NS - 140.0);
++    disp_reset_release();
 +    wait_idle();
 +    expect_saturated(queue_status(), 1'b1, "STATUS after rst_disp_n cut a sweep past a word at 255");
 +    expect_saturated(queue_status(), 1'b0, "second STATUS read");
