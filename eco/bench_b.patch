@@ -169,10 +169,10 @@ index 76a30c2..0d622d1 100644
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
 diff --git a/tb/README.rst b/tb/README.rst
-index b4d8e5d..e3b2540 100644
+index b4d8e5d..72f7131 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -251,3 +251,107 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+@@ -251,3 +251,115 @@ In gate-level simulation every run starts from random states. For the RTL, the r
  (``acq_reset``, ``disp_reset``, ``both_reset``) are also run in the four-state simulator with the
  ``rast`` instance started from a random two-state value, for several seeds. ``tools/README.rst``
  gives the command.
@@ -272,6 +272,14 @@ index b4d8e5d..e3b2540 100644
 +cycles, and ``rec_ready`` rose 23 cycles after ``out_ready`` fell. A ``STATUS`` read taken 1 to
 +4 cycles after the ``SWEEP_START`` showed the flag clear and the next read showed it set. A read
 +offered later was taken only after the sweep stopped (39 or 40 cycles), and showed it set.
++
++Sign-off on revision B (``signoff/rast_b.toml``, ``--only design,bench,mutants,coverage``) passes
++the bench and coverage (512 of 512 lines, 245 of 245 branches). Its mutant check catches 25 of the
++30 of the general draw, where 26 are needed, and 17 of the 20 in control logic (14 needed). The
++survivors are those of the base (2, 3, 4, 8, 11, 95 and bank 6's ``read_valid``, here 105) and 110,
++the FIFO's pointer hold losing its ``!acq_running`` term. The base's survivor 92 (bank 5's clear
++held off by any read in flight) is caught here by ``sweep_stream``. None of the drawn mutants falls
++in the lines that the patches change.
 +
 +On the base RTL with ``+revision=B`` every run that reads ``REVISION`` fails on its value. There
 +``stepping_b`` fails the revision field, the credit term (no fit), the hold term's share of low
