@@ -107,12 +107,20 @@ ci:
 	@echo "ci: $(words sign-off flow eq early $(CI_TARGETS)) passed, 0 failed"
 
 # SIGN-OFF
-# Every level is rebuilt first. The targets of the project's own checks follow the command.
+# Every level is rebuilt first: the base, both ECOs with their proofs, and revision B's synthesis and bench copy. The
+# command runs on the base and on revision B, and the targets of the project's own checks follow on each, all of them
+# even when one fails.
 SIGNOFF_TARGETS ?= check-floorplan clock-report check-scan check-reset-x
+SIGNOFF_B_TARGETS ?= check-scan check-reset-x-netlist check-xor
+SIGNOFF_B_NETLIST := $(ECO_BUILD)/b/final.v
 
-signoff: $(SYNTH_NETLIST) $(FLOW_FINAL) $(FLOW_FINAL_GDS) signoff/$(TOP)_power.toml
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
-	$(if $(SIGNOFF_TARGETS),$(MAKE) $(SIGNOFF_TARGETS) CHECK_NETLIST=$(FLOW_FINAL_NETLIST))
+signoff: $(SYNTH_NETLIST) $(FLOW_FINAL) $(FLOW_FINAL_GDS) signoff/$(TOP)_power.toml eco synth-b $(ECO_BENCH_B)/patched
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(SIGNOFF_TARGETS) CHECK_NETLIST=$(FLOW_FINAL_NETLIST) || status=1; \
+	$(MAKE) $(SIGNOFF_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_B_NETLIST) CHECK_BUILD=build/checks_b || status=1; \
+	exit $$status
 
 # The chip's TopMetal2 straps run east-west at this pitch and feed the block's TopMetal1 straps where they cross
 POWER_FEED_PITCH := 150
@@ -124,4 +132,4 @@ signoff/$(TOP)_power.toml: $(FLOW_FINAL_DEF) scripts/power_sources.py
 	mv $@.new $@
 
 clean:
-	rm -rf build/synth build/eq build/bench build/signoff-early build/checks $(FLOW_BUILD_DIRS)
+	rm -rf build/synth build/eq build/bench build/signoff-early build/checks build/checks_b build/eco build/handoff_b $(FLOW_BUILD_DIRS)

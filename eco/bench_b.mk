@@ -1,10 +1,12 @@
 # REVISION B TESTBENCH
 # The bench and model with eco/bench_b.patch applied, in a copy that design_b.json names. The copy is made again
-# when the tree's bench, model or the patch changes.
+# when the content of the tree's bench, model or the patch changes.
 ECO_BENCH_B := build/eco/bench_b
 ECO_BENCH_B_SOURCES := $(wildcard tb/* model/*) eco/bench_b.patch
 
-$(ECO_BENCH_B)/patched: $(ECO_BENCH_B_SOURCES)
+$(ECO_BENCH_B).sha: STAMP_FILES = $(ECO_BENCH_B_SOURCES)
+
+$(ECO_BENCH_B)/patched: $(ECO_BENCH_B).sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r tb model $(@D)/
