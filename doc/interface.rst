@@ -429,7 +429,7 @@ synchronizer releases its domain at its second edge.
      - ``clk_acq`` edge 5 to 7
    * - ``rst_disp_n`` alone
      - ``out_valid`` for that ``REG_READ``'s reply
-     - ``clk_disp`` edge 12
+     - ``clk_disp`` edge 12 (11 where the write falls just before edge 8, see below)
 
 After ``rst_acq_n`` the banks write the raster from edge 3 to edge 1,026, one word each per edge, and
 ``rec_ready`` rises at the next edge. A ``REG_READ`` offered then is taken at edge 1,028, reaches the
@@ -439,6 +439,13 @@ edge after that, takes the held ``REG_READ`` one edge later (``rec_ready`` rises
 writes the reply into the FIFO five edges after that. In both cases the FIFO's write pointer reaches
 the display side through two synchronizer stages and one more register, so ``out_valid`` rises at the
 fourth ``clk_disp`` edge after the write.
+
+After ``rst_disp_n`` the reply's write comes eight ``clk_acq`` edges after the first ``clk_acq``
+edge that follows ``clk_disp`` edge 2, and ``clk_disp`` edge 8 samples the write pointer only when
+the write lands before it. At the nominal periods eight ``clk_acq`` periods equal six ``clk_disp``
+periods, so the write lands after edge 8 by the time from edge 2 to that first ``clk_acq`` edge. Where a slightly longer ``clk_disp``
+period (the bench's 13.34 ns, or a slow oscillator) puts the write less than a sampling window
+(0.05 ns) before edge 8, the pointer may already be taken there and ``out_valid`` rises at edge 11.
 
 The ranges come from the phase between the two clocks, at the nominal clocks. A synchronizer whose
 input changes inside its first stage's sampling window may take one edge more, so in silicon each

@@ -1762,6 +1762,34 @@ module rast_tb;
     end while (out_valid !== 1'b1 && edges < READY_LIMIT);
   endtask
 
+  // After rst_disp_n, the held REG_READ's reply is written into the FIFO eight clk_acq edges after the
+  // first clk_acq edge that follows the display domain's release (clk_disp edge 2), and the write
+  // pointer is sampled by clk_disp edge 8 unless the write lands after it. Where the write falls
+  // less than a sampling window before edge 8, a zero-delay simulation already takes it there and
+  // the reply shows one edge early; silicon may do either. The bench's clk_disp runs at 13.34 ns
+  // (its time step is 10 ps), so such a trial can occur. This tells the trial whether the write
+  // fell in that window.
+  localparam real SAMPLING_WINDOW_NS = 0.05;
+
+  task automatic reply_write_window(output bit close);
+    realtime disp_edge_2;
+    realtime acq_edge;
+    realtime disp_edge_8;
+    realtime write_time;
+    repeat (2) @(posedge clk_disp);
+    disp_edge_2 = $realtime;
+    @(posedge clk_acq);
+    acq_edge = $realtime;
+    if (acq_edge == disp_edge_2) begin
+      @(posedge clk_acq);
+      acq_edge = $realtime;
+    end
+    write_time = acq_edge + 8.0 * acq_period;
+    repeat (6) @(posedge clk_disp);
+    disp_edge_8 = $realtime;
+    close = (write_time <= disp_edge_8) && (disp_edge_8 - write_time < SAMPLING_WINDOW_NS);
+  endtask
+
   function automatic void check_edge(string what, int edge_seen, int low, int high);
     if (edge_seen < low || edge_seen > high)
       fail($sformatf("%s rose at edge %0d after the release, outside %0d to %0d", what, edge_seen, low, high));
@@ -1813,6 +1841,9 @@ module rast_tb;
     int ready_max;
     int valid_min;
     int valid_max;
+    bit close;
+    int close_trials;
+    close_trials = 0;
     ready_min = READY_LIMIT;
     ready_max = 0;
     valid_min = READY_LIMIT;
@@ -1833,9 +1864,13 @@ module rast_tb;
       fork
         edges_to_ready(ready_edge);
         edges_to_valid(valid_edge);
+        reply_write_window(close);
       join
       check_edge("rec_ready behind the held REG_READ", ready_edge, DISP_READY_EDGE_MIN, DISP_READY_EDGE_MAX);
-      check_edge("out_valid for the held REG_READ's reply", valid_edge, DISP_REPLY_EDGE_MIN, DISP_REPLY_EDGE_MAX);
+      if (close)
+        close_trials++;
+      check_edge("out_valid for the held REG_READ's reply", valid_edge, DISP_REPLY_EDGE_MIN - (close ? 1 : 0),
+                 DISP_REPLY_EDGE_MAX);
       if (ready_edge < ready_min)
         ready_min = ready_edge;
       if (ready_edge > ready_max)
@@ -1846,8 +1881,8 @@ module rast_tb;
         valid_max = valid_edge;
     end
     wait_idle();
-    $display("release of rst_disp_n: rec_ready at clk_acq edges %0d to %0d, the held reply's out_valid at clk_disp edges %0d to %0d",
-             ready_min, ready_max, valid_min, valid_max);
+    $display("release of rst_disp_n: rec_ready at clk_acq edges %0d to %0d, the held reply's out_valid at clk_disp edges %0d to %0d (%0d of 40 trials with the write inside the sampling window)",
+             ready_min, ready_max, valid_min, valid_max, close_trials);
   endtask
 
   // MODEL-CHECKING COUNTEREXAMPLES
