@@ -514,3 +514,9 @@ issue of a read-and-clear to the SRAM write of its zero. Waiting for room in the
 - When ``out_ready`` stays low in the middle of a sweep, the sweep stops issuing once the FIFO's
   reservations are full. ``rec_ready`` rises again once the last issued read-and-clear has written,
   and records stream until the sweep resumes.
+- Records queued beside a sweep are taken within 400 ``clk_acq`` cycles of its last word, in the bench's
+  run of up to 40 queued beats.
+- A burst of tall spans meets the credit term two columns earlier than the base meets its credit
+  wait, since one entry of depth moves that point by two columns. Full-height columns at N = 16
+  from an idle block are taken with only the expander's holds (at most 6 cycles with ``rec_ready``
+  low) up to 8 columns, and 10 columns wait for credits (more than 9 cycles low).

@@ -1,5 +1,5 @@
 diff --git a/model/rast_model.sv b/model/rast_model.sv
-index 76a30c2..0d622d1 100644
+index 4eb89f7..c576d23 100644
 --- a/model/rast_model.sv
 +++ b/model/rast_model.sv
 @@ -16,8 +16,15 @@ package rast_model_pkg;
@@ -18,9 +18,17 @@ index 76a30c2..0d622d1 100644
 +  // FIFO's 16 reserved slots, the output stage and a margin for the decode.
 +  localparam int SATURATION_WINDOW = 32;
  
+   // TIMING FIGURES
+   localparam int SWEEP_WORD_CYCLES   = 2;     // clk_acq cycles between the raster words of a sweep
+@@ -37,6 +44,7 @@ package rast_model_pkg;
+   localparam int TALL_BURST_STALLS   = 6;
+   localparam int TALL_LONG_COLUMNS   = 12;    // also waits on credits
+   localparam int TALL_LONG_HOLDS     = 9;
++  localparam int TALL_RESERVE_SHIFT  = 2;     // revision B keeps one entry in reserve, two columns earlier
+ 
    // sticky status bit states
    localparam int STICKY_CLEAR   = 0;
-@@ -70,6 +77,13 @@ package rast_model_pkg;
+@@ -89,6 +97,13 @@ package rast_model_pkg;
      bit active_value;  // SWEEP_ACTIVE is set by the caller, which knows the timing
      bit active_known;
  
@@ -34,7 +42,7 @@ index 76a30c2..0d622d1 100644
      // RECORD STATE
      int n;
      int column;
-@@ -85,9 +99,17 @@ package rast_model_pkg;
+@@ -104,9 +119,17 @@ package rast_model_pkg;
      longint hits_added;
  
      function new();
@@ -52,7 +60,7 @@ index 76a30c2..0d622d1 100644
      function void reset_acq();
        for (int i = 0; i < COUNTERS; i++) begin
          count[i] = 0;
-@@ -103,6 +125,10 @@ package rast_model_pkg;
+@@ -122,6 +145,10 @@ package rast_model_pkg;
        flushed_state = STICKY_CLEAR;
        active_value = 0;
        active_known = 0;
@@ -63,7 +71,7 @@ index 76a30c2..0d622d1 100644
        column_lo = 0;
        column_hi = 0;
        last_row = 0;
-@@ -210,7 +236,7 @@ package rast_model_pkg;
+@@ -229,7 +256,7 @@ package rast_model_pkg;
        reply.mask = 32'hFFFF_FFFF;
        case (addr)
          ADDR_RATIO: reply.value = 32'(ratio);
@@ -72,7 +80,7 @@ index 76a30c2..0d622d1 100644
          ADDR_STATUS: begin
            reply.value[0] = active_value;
            reply.mask[0] = active_known;
-@@ -220,16 +246,65 @@ package rast_model_pkg;
+@@ -239,16 +266,65 @@ package rast_model_pkg;
            reply.mask[2] = (flushed_state != STICKY_UNKNOWN);
            aborted_state = STICKY_CLEAR;
            flushed_state = STICKY_CLEAR;
@@ -138,7 +146,7 @@ index 76a30c2..0d622d1 100644
        for (int w = 0; w < WORDS; w++)
          swept[w] = 0;
      endfunction
-@@ -297,19 +372,29 @@ package rast_model_pkg;
+@@ -316,19 +392,29 @@ package rast_model_pkg;
          lost[index] = pend_taken_max - pend_taken_min;
          pend[index] = 0;
        end
@@ -169,10 +177,10 @@ index 76a30c2..0d622d1 100644
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
 diff --git a/tb/README.rst b/tb/README.rst
-index b4d8e5d..72f7131 100644
+index 47a3daa..c568ed0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -251,3 +251,115 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+@@ -266,3 +266,115 @@ In gate-level simulation every run starts from random states. For the RTL, the r
  (``acq_reset``, ``disp_reset``, ``both_reset``) are also run in the four-state simulator with the
  ``rast`` instance started from a random two-state value, for several seeds. ``tools/README.rst``
  gives the command.
@@ -299,10 +307,10 @@ index 7f31c1a..115bb0f 100644
  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 diff --git a/tb/rast_tb.sv b/tb/rast_tb.sv
-index c896937..9dad14d 100644
+index 9b26124..3b87431 100644
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
-@@ -1249,7 +1249,7 @@ module rast_tb;
+@@ -1291,7 +1291,7 @@ module rast_tb;
        wait_words(600);
  
        // a SWEEP_START inside a sweep is ignored
@@ -311,7 +319,84 @@ index c896937..9dad14d 100644
        wait_words(1500);
  
        // display stalls with the FIFO full, reads wait behind raster words
-@@ -1939,6 +1939,8 @@ module rast_tb;
+@@ -1337,6 +1337,9 @@ module rast_tb;
+     sweep_beside_records_phase();
+   endtask
+ 
++  // Revision B: clk_acq cycles from a sweep's end to the last record beat queued beside it (at most 40 beats)
++  localparam int SWEEP_RECORDS_LIMIT_B = 400;
++
+   // SWEEP BESIDE RECORDS
+   // Records stream into columns 384 to 503 while the sweep reads the first 200 columns, so that
+   // every bank is busy with increments but none of them meets a word the sweep is reading. The
+@@ -1358,11 +1361,24 @@ module rast_tb;
+         queue_record(stim_rng.range(384, 440), stim_rng.range(8, 64), SHAPE_BAND, 30, 57);
+       @(posedge clk_acq);
+     end
+-    wait_beats();
+-    if (frame_words >= 320 * GROUPS)
+-      fail($sformatf("bench: records still taken when the sweep had sent %0d words", frame_words));
+-    $display("sweep beside records: %0d beats taken during the sweep", beats_taken - beats_before);
+-    wait_sweep();
++    if (model.revision == REVISION_B) begin
++      // Revision B holds rec_ready low while the readout holds a bank port, which a sweep at full rate does for
++      // most of its length: the records queued beside it must be taken soon after its last read-and-clear.
++      longint swept_at;
++      wait_sweep();
++      swept_at = acq_cycle;
++      $display("sweep beside records: %0d beats taken during the sweep", beats_taken - beats_before);
++      wait_beats();
++      $display("sweep beside records: the last beat taken %0d clk_acq cycles after the sweep", acq_cycle - swept_at);
++      if (acq_cycle - swept_at > SWEEP_RECORDS_LIMIT_B)
++        fail($sformatf("bench: records still taken %0d clk_acq cycles after the sweep", acq_cycle - swept_at));
++    end else begin
++      wait_beats();
++      if (frame_words >= 320 * GROUPS)
++        fail($sformatf("bench: records still taken when the sweep had sent %0d words", frame_words));
++      $display("sweep beside records: %0d beats taken during the sweep", beats_taken - beats_before);
++      wait_sweep();
++    end
+     sweep_beside_records = 0;
+     if (sweeps_timed != timed_before + 1)
+       fail("bench: the sweep beside records was not timed");
+@@ -2097,26 +2113,30 @@ module rast_tb;
+     longint stalls;
+     longint burst_max;
+     longint long_min;
++    int burst_columns;
++    int long_columns;
++    burst_columns = TALL_BURST_COLUMNS - ((model.revision == REVISION_B) ? TALL_RESERVE_SHIFT : 0);
++    long_columns = TALL_LONG_COLUMNS - ((model.revision == REVISION_B) ? TALL_RESERVE_SHIFT : 0);
+     burst_max = 0;
+     long_min = longint'(READY_LIMIT);
+     queue_ratio(16);
+     for (int phase = 0; phase < 4; phase++) begin
+-      tall_burst(TALL_BURST_COLUMNS, phase, stalls);
++      tall_burst(burst_columns, phase, stalls);
+       if (stalls > burst_max)
+         burst_max = stalls;
+       if (stalls > longint'(TALL_BURST_STALLS))
+         fail($sformatf("%0d full-height columns from an idle block, phase %0d: rec_ready low in %0d cycles, more than %0d",
+-                       TALL_BURST_COLUMNS, phase, stalls, TALL_BURST_STALLS));
+-      tall_burst(TALL_LONG_COLUMNS, phase, stalls);
++                       burst_columns, phase, stalls, TALL_BURST_STALLS));
++      tall_burst(long_columns, phase, stalls);
+       if (stalls < long_min)
+         long_min = stalls;
+       if (stalls <= longint'(TALL_LONG_HOLDS))
+         fail($sformatf("%0d full-height columns from an idle block, phase %0d: rec_ready low in only %0d cycles, so no credit ran out",
+-                       TALL_LONG_COLUMNS, phase, stalls));
++                       long_columns, phase, stalls));
+     end
+     $display("FIGURE tall_burst_stall_cycles %0d", burst_max);
+-    $display("tall bursts: %0d columns at most %0d stalled cycles, %0d columns at least %0d", TALL_BURST_COLUMNS, burst_max,
+-             TALL_LONG_COLUMNS, long_min);
++    $display("tall bursts: %0d columns at most %0d stalled cycles, %0d columns at least %0d", burst_columns, burst_max,
++             long_columns, long_min);
+     queue_sweep();
+     wait_idle();
+   endtask
+@@ -2212,6 +2232,8 @@ module rast_tb;
      wait_idle();
    endtask
  
@@ -320,7 +405,7 @@ index c896937..9dad14d 100644
    // MAIN
    real watchdog_ns = 0.0;
  
-@@ -1966,6 +1968,7 @@ module rast_tb;
+@@ -2239,6 +2261,7 @@ module rast_tb;
        "murphi": watchdog_ns = 600_000.0;
        "tall_spans": watchdog_ns = 1_500_000.0;
        "short_stream": watchdog_ns = 600_000.0;
@@ -328,7 +413,7 @@ index c896937..9dad14d 100644
        default: watchdog_ns = 1000.0;
      endcase
      $display("test %s seed %0d clk_acq %.3f ns clk_disp %.3f ns", test_name, seed, acq_period, disp_period);
-@@ -1981,6 +1984,7 @@ module rast_tb;
+@@ -2254,6 +2277,7 @@ module rast_tb;
        "murphi": test_murphi();
        "tall_spans": test_tall_spans();
        "short_stream": test_short_stream();
