@@ -177,10 +177,10 @@ index 4eb89f7..c576d23 100644
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
 diff --git a/tb/README.rst b/tb/README.rst
-index 47a3daa..c568ed0 100644
+index 47a3daa..62dd7a6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -266,3 +266,115 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+@@ -266,3 +266,122 @@ In gate-level simulation every run starts from random states. For the RTL, the r
  (``acq_reset``, ``disp_reset``, ``both_reset``) are also run in the four-state simulator with the
  ``rast`` instance started from a random two-state value, for several seeds. ``tools/README.rst``
  gives the command.
@@ -265,16 +265,21 @@ index 47a3daa..c568ed0 100644
 +Base runs under revision B
 +~~~~~~~~~~~~~~~~~~~~~~~~~~
 +
-+Every base check stays. In ``sweep_stream`` the ``SWEEP_START`` meant for the middle of a sweep
-+is queued without waiting under revision B, since the hold term keeps the record port low while
-+the sweep issues. It is then taken when the display stall stops the sweep, and must still be
-+ignored (two in the run).
++Every base check stays, and three follow the B stall rule.
++
++- In ``sweep_stream`` the ``SWEEP_START`` meant for the middle of a sweep is queued without waiting,
++  since the hold term keeps the record port low while the sweep issues. It is then taken when the
++  display stall stops the sweep, and must still be ignored (two in the run).
++- The records queued beside a sweep need not be taken by column 320, since the hold term stalls
++  them. They must be taken within 400 ``clk_acq`` cycles of the sweep's last word (34 seen).
++- Tall-span bursts meet the credit term two columns earlier, as ``doc/interface.rst`` derives:
++  8 full-height columns with at most 6 cycles low and 10 columns with more than 9 (6 and 18 seen).
 +
 +Results on revision B
 +~~~~~~~~~~~~~~~~~~~~~
 +
 +With ``eco/stall.patch`` and ``eco/flag.patch`` applied, all twelve runs of ``design_b.json`` pass
-+in Verilator. In ``stepping_b`` one fit explains all six bursts: 8 cycles from the
++(``make bench-b``). In ``stepping_b`` one fit explains all six bursts: 8 cycles from the
 +``RECORD_START`` to the first send and 3 cycles a column. The bursts bring bank 0 down to 2, 1,
 +1, 1, 1 and 0 free entries. A sweep with ``out_ready`` high held ``rec_ready`` low in 998 of 998
 +cycles, and ``rec_ready`` rose 23 cycles after ``out_ready`` fell. A ``STATUS`` read taken 1 to
@@ -282,12 +287,14 @@ index 47a3daa..c568ed0 100644
 +offered later was taken only after the sweep stopped (39 or 40 cycles), and showed it set.
 +
 +Sign-off on revision B (``signoff/rast_b.toml``, ``--only design,bench,mutants,coverage``) passes
-+the bench and coverage (512 of 512 lines, 245 of 245 branches). Its mutant check catches 25 of the
-+30 of the general draw, where 26 are needed, and 17 of the 20 in control logic (14 needed). The
-+survivors are those of the base (2, 3, 4, 8, 11, 95 and bank 6's ``read_valid``, here 105) and 110,
-+the FIFO's pointer hold losing its ``!acq_running`` term. The base's survivor 92 (bank 5's clear
-+held off by any read in flight) is caught here by ``sweep_stream``. None of the drawn mutants falls
-+in the lines that the patches change.
++the bench, coverage and the mutant check, which catches 27 of the 30 of the general draw (26
++needed) and 17 of the 20 in control logic (14 needed). The survivors are those of the base (2, 3,
++11, 95 and bank 6's ``read_valid``, here 105) and 110, the FIFO's pointer hold losing its
++``!acq_running`` term. That mutant lets the display side pop one more word in the cycle after the
++acquisition reset reaches it, before the registered hold takes over. The reset reaches the display
++side through a synchronizer, so the number of words that leave after ``rst_acq_n`` falls is only
++known within that window, and the bench cannot tell the extra word from a later sample of the
++reset. None of the drawn mutants falls in the lines that the patches change.
 +
 +On the base RTL with ``+revision=B`` every run that reads ``REVISION`` fails on its value. There
 +``stepping_b`` fails the revision field, the credit term (no fit), the hold term's share of low
