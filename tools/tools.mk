@@ -50,6 +50,10 @@ ECO_ROUTE_OPTIONS := -bridge_antennas
 # The SRAM model's timing checks mean nothing in a zero-delay run
 SIMULATE = poppy sim $(BENCH_FILES) -nospecify --threads $(THREADS) --top $(BENCH_TOP) --seed $(BENCH_SEED)
 
+# $(call random_start,SEED) starts the design instance from a random two-state value drawn from SEED, and the
+# simulator checks the run against its four-state run
+random_start = --two-state=random:$(1) --two-state-scope $(BENCH_TOP).dut
+
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_FLAGS := -j $(THREADS)
