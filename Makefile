@@ -13,7 +13,7 @@ SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 DEPTH ?=
 VARIANT := $(if $(DEPTH),/depth$(DEPTH))
 
-.PHONY: all synth eq early model bench ci signoff clean FORCE
+.PHONY: all synth eq early model bench bench-random-start ci signoff clean FORCE
 all: synth
 
 # STAMPS
@@ -92,6 +92,22 @@ bench:
 	done
 
 -include eco/bench_b.mk
+
+# RANDOM START
+# The reset runs again with the design instance started from random two-state values, once for each seed
+RANDOM_START_SEEDS ?= 11 12 13
+
+bench-random-start:
+	mkdir -p build/bench
+	for run in $(BENCH_RUNS); do \
+	  case $$run in *_reset*) ;; *) continue ;; esac; \
+	  for start in $(RANDOM_START_SEEDS); do \
+	    log=build/bench/$${run//+/}.start$$start.log; \
+	    $(SIMULATE) $(call random_start,$$start) $${run//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log | grep -qx 'BENCH PASS' || { echo "$$log: no BENCH PASS"; exit 1; }; \
+	    echo "$$log: BENCH PASS"; \
+	  done; \
+	done
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS ?= lock,design,bench,mutants,coverage
