@@ -177,13 +177,13 @@ index 4eb89f7..c576d23 100644
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
 diff --git a/tb/README.rst b/tb/README.rst
-index 47a3daa..62dd7a6 100644
+index 9e5926d..b5dd84b 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -266,3 +266,122 @@ In gate-level simulation every run starts from random states. For the RTL, the r
- (``acq_reset``, ``disp_reset``, ``both_reset``) are also run in the four-state simulator with the
- ``rast`` instance started from a random two-state value, for several seeds. ``tools/README.rst``
- gives the command.
+@@ -267,3 +267,122 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+ ``rast`` instance started from a random two-state value, for three seeds (``make
+ bench-random-start``, described in ``tools/README.rst``). All nine runs passed on commit 7882757's
+ RTL.
 +
 +Revision B
 +----------
