@@ -134,8 +134,8 @@ signoff: $(SYNTH_NETLIST) $(FLOW_FINAL) $(FLOW_FINAL_GDS) signoff/$(TOP)_power.t
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) $(SIGNOFF_TARGETS) CHECK_NETLIST=$(FLOW_FINAL_NETLIST) || status=1; \
-	$(MAKE) $(SIGNOFF_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_B_NETLIST) CHECK_BUILD=build/checks_b || status=1; \
+	$(MAKE) -k $(SIGNOFF_TARGETS) CHECK_NETLIST=$(FLOW_FINAL_NETLIST) || status=1; \
+	$(MAKE) -k $(SIGNOFF_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_B_NETLIST) CHECK_BUILD=build/checks_b CHECK_REVISION=b0 || status=1; \
 	exit $$status
 
 # The chip's TopMetal2 straps run east-west at this pitch and feed the block's TopMetal1 straps where they cross

@@ -44,12 +44,13 @@ check-scan-bad: $(CHECK_NETLIST)
 # UNKNOWN OUTPUTS AFTER RESET
 # Both resets together, then each alone, from an all-X start
 CHECK_RESET_TESTS := both acq disp
+CHECK_REVISION ?= a0
 
 # $(call check_reset,FOLDER,FILES)
 define check_reset
 	mkdir -p $(1)
 	for test in $(CHECK_RESET_TESTS); do \
-	  $(CHECK_TIMEOUT) $(call simulate_check,xcheck_tb,$(CHECK_MODELS) $(2) scripts/xcheck_tb.sv,,+test=$$test) \
+	  $(CHECK_TIMEOUT) $(call simulate_check,xcheck_tb,$(CHECK_MODELS) $(2) scripts/xcheck_tb.sv,,+test=$$test +revision=$(CHECK_REVISION)) \
 	    > $(1)/$$test.log 2>&1 || { tail -20 $(1)/$$test.log; exit 1; }; \
 	  grep '^XCHECK PASS' $(1)/$$test.log || exit 1; \
 	done

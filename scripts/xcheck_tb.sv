@@ -11,8 +11,9 @@ module xcheck_tb;
   localparam int REPLY_LIMIT = 200;
   localparam logic [7:0] REG_READ = 8'h02;
   localparam logic [7:0] REVISION_ADDR = 8'h02;
-  localparam logic [31:0] REVISION = 32'h0000_00a0;
   localparam int ERROR_LIMIT = 10;
+
+  logic [31:0] revision = 32'h0000_00a0;  // +revision=b0 for revision B
 
   logic        clk_acq = 1'b0;
   logic        clk_disp = 1'b0;
@@ -123,7 +124,7 @@ module xcheck_tb;
 
   // Takes beats until the reply with this tag, which must carry the revision
   task automatic expect_revision(input logic [7:0] tag);
-    logic [63:0] expected = {tag, REVISION_ADDR, 16'd0, REVISION};
+    logic [63:0] expected = {tag, REVISION_ADDR, 16'd0, revision};
     for (int cycles = 0; cycles < REPLY_LIMIT; cycles++) begin
       @(negedge clk_disp);
       if (out_valid === 1'b1 && out_ready === 1'b1 && out_reply === 1'b1 && out_data[63:56] === tag) begin
@@ -162,6 +163,7 @@ module xcheck_tb;
     if (!$value$plusargs("test=%s", test) || !(test inside {"both", "acq", "disp"})) begin
       $fatal(1, "XCHECK FAIL: +test=both, acq or disp");
     end
+    void'($value$plusargs("revision=%h", revision));
 
     rst_acq_n = 1'b0;
     rst_disp_n = 1'b0;
