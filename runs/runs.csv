@@ -14,3 +14,8 @@ estimates from the extraction rules in every stage: final (extracted),2.103,0.00
 ECO stall on the first base (extracted),2.172,0.000,0.066,,69,946375
 ECO flag on the first base (extracted),2.172,0.000,0.066,,69,946375
 ECO revision B on the first base: stall then flag (extracted),2.172,0.000,0.066,,69,946375
+ECO stall on the final base (extracted),2.291,0.000,0.074,,69,924379
+ECO flag on the final base (extracted),2.291,0.000,0.074,,69,924379
+ECO revision B on the final base: stall then flag (extracted),2.291,0.000,0.074,,69,924379
+closing sign-off of the base (make signoff, clean clone of e52a0aa),2.306,0.000,0.064,0,0,924352
+closing sign-off of revision B (same run),2.307,0.000,0.064,0,0,924352

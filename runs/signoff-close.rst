@@ -1,0 +1,158 @@
+Closing sign-off of both revisions
+==================================
+
+We ran ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` twice, each time in a fresh clone beside the
+working tree (so that the lock check is judged) with an empty ``build/``. The make synthesized the
+RTL, ran the flow to the routed GDS, applied both ECO scripts to the routed base with their
+equivalence proofs, synthesized revision B's patched RTL, made the B bench copy, and then ran the
+sign-off command on ``signoff/rast.toml`` and ``signoff/rast_b.toml`` and the project's own checks on
+each revision's routed netlist.
+
+First run: commit 7882757
+-------------------------
+
+Both configurations gave SIGNOFF PASS (``rast`` 29 passed, ``rast_b`` 30 passed), and the base's own
+checks passed. The reset X check on revision B's netlist then failed, because the check still
+expected the base's ``REVISION`` value::
+
+    XCHECK-ERROR: 10733.9 ns reply 11 is 11020000000000b0, last 0
+    XCHECK-ERROR: 21614.4 ns reply 33 is 33020000000000b0, last 0
+    XCHECK FAIL: test both, 2 errors
+
+The design answered 0xB0 as revision B must. The make also stopped at that failure, so the XOR check
+did not run in it. We gave the check the expected revision (``CHECK_REVISION``, b0 for revision B)
+and made ``make signoff`` run every own check with ``make -k``, so that one failure no longer hides
+the others (commit c596291). The sign-off figures of this run were recorded in
+``runs/signoff.csv`` (commit e52a0aa).
+
+Second run: commit e52a0aa
+--------------------------
+
+The whole make took 64 minutes and ended with exit 0. The ``--record`` pass rewrote
+``runs/signoff.csv`` with the same figures as the first run, so the file did not change. Excerpt of
+the base report (``build/signoff/rast``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 105 s
+    PASS  slack        39 of 39 items passed, 330 s
+    PASS  gatesim      22 of 22 items passed, 509 s
+    PASS  lvs          10 of 10 items passed, 667 s
+    PASS  mutants      2 of 2 items passed, 752 s
+    PASS  drc          3 of 3 items passed, 1634 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and of revision B's (``build/signoff/rast_b``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 278 s
+    PASS  equiv        6 of 6 items passed, 271 s
+    PASS  slack        39 of 39 items passed, 735 s
+    PASS  mutants      2 of 2 items passed, 1165 s
+    PASS  drc          3 of 3 items passed, 1862 s
+    SIGNOFF PASS rast_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's own checks on the base's routed netlist and on revision B's::
+
+    check_floorplan: 9 passed, 0 failed      (utilization 53.81% over the L, farthest cell 86.6 um from a spare group)
+    SCAN PASS: 8 chains, lengths 1276 1276 1277 1276 1277 1276 1277 105, 9040 flops   (base and B)
+    XCHECK PASS: test both / acq / disp      (RTL, base netlist, B netlist with +revision=b0)
+    XOR: CLEAN below Metal1 on 5 front-end layers (Activ.drawing GatPoly.drawing Cont.drawing
+      pSD.drawing NWell.drawing) and 5 other layers
+
+``rebuilt``, ``levels`` and ``faults`` do not apply (no listed view, no hardened block, no planted
+fault). The base's ``frozen`` does not apply, since only revision B freezes a start. Density was
+not checked by the DRC, as the chip fills.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision B
+   * - Setup slack, func, slow / typical / fast
+     - 2.306 / 4.069 / 4.650 ns
+     - 2.307 ns at slow
+   * - Hold slack, func, slow / typical / fast
+     - 0.234 / 0.132 / 0.064 ns
+     - 0.234 / 0.132 / 0.064 ns
+   * - Setup and hold slack, shift
+     - 30.20 ns (slow), 0.064 ns (fast)
+     - 30.20 ns, 0.064 ns
+   * - ``clk_acq`` skew at slow, extracted (``make clock-report``)
+     - 0.244 ns late, 0.221 ns early
+     - frozen tree
+   * - Port-register skew at slow, ``clk_acq`` / ``clk_disp``
+     - 0.075 / 0.011 ns
+     - 0.075 / 0.011 ns
+   * - Power on the workload, typical (estimate: zero-delay activity)
+     - 41.74 mW
+     - 41.76 mW
+   * - Static drop, VDD / VSS
+     - 0.046% / 0.039%
+     - 0.046% / 0.039%
+   * - Synthesized cells, logic cells
+     - 33,637, 31,875
+     - 33,641, 31,919
+   * - Cell area, die area
+     - 924,352 um2, 7,564,700 um2
+     - the same
+   * - Routed wire
+     - 3.164 m
+     - 3.189 m
+   * - Coverage, lines and branches
+     - 100% (502), 100% (241)
+     - 100% (512), 100% (245)
+   * - Mutants, all and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 17 of 20
+   * - ``stall_cycles`` over ``sustained_columns``
+     - 0 over 2,048
+     - 0 over 2,048
+
+ECO runs on the final base
+--------------------------
+
+The make ran ``eco/stall.tcl`` and ``eco/flag.tcl`` each alone on the routed base, and
+``eco/flag.tcl`` again on the stall's result for revision B, each at four threads. All three
+netlists were proved equivalent to the RTL patched up to that change (``make eco-eq``). From
+``build/eco/*/eco.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spares used
+     - Cells added, removed, resized, moved
+     - Nets rerouted
+     - Slow setup / fast hold through the changed nets
+   * - Stall term alone
+     - 27
+     - 0, 0, 0, 0
+     - 90
+     - 3.019 ns / 0.227 ns
+   * - Flag alone
+     - 42
+     - 0, 0, 0, 0
+     - 133
+     - 4.273 ns / 0.291 ns
+   * - Revision B (flag after stall)
+     - 69
+     - 0, 0, 0, 0
+     - 90 + 133
+     - 4.272 ns / 0.293 ns
+
+The design's worst slack did not move: the flow's extracted report reads +2.291 ns setup at slow
+and +0.074 ns hold at fast before and after each ECO, and the sign-off command reads +2.306 ns and
++0.0636 ns on the base against +2.307 ns and +0.0636 ns on revision B. The router's 69 markers at
+the notch of the L are the same before and after (``runs/route-congestion.rst``), and no antenna
+violation was found before or after.
+
+Not run
+-------
+
+Density and fill, and timing at clock frequencies other than the nominal ones.

@@ -5,58 +5,70 @@ oscilloscope acquisition ASIC, in IHP SG13G2. It takes records of eight 8-bit sa
 100 MHz, reduces each display column to a min/max span joined to the previous column, counts hits
 in a 512 x 128 raster of 8-bit saturating counters held in eight 1024 x 64 SRAMs, and sends the
 raster out, read and cleared, on a 75 MHz display clock. The block is one flat level, `rast`, on an
-L-shaped outline around the acquisition controller.
+L-shaped outline around the acquisition controller, with spare cells, full scan and clock gating.
+Revision B is a metal-only stepping of the routed base with a stricter record stall rule and a
+sticky saturation flag (`doc/interface.rst`, section Revision B).
 
 ![Routed block](doc/layout.png)
 
+The picture is drawn from the routed GDS of the closing run (`make layout-image`).
+
+## Status
+
+Both revisions are signed off. The closing run (`runs/signoff-close.rst`) ran `make signoff` in a
+clean clone of commit e52a0aa with an empty `build/` and gave **SIGNOFF PASS** on `rast` and on
+`rast_b`, and every project check passed on both. Release 1.0 is named below.
+
 ## Targets and results
 
-Measured on the first whole sign-off (`runs/signoff-first.rst`, `make signoff` in a clean clone of
-e1ad1df) unless the last column names another run. The verdict there is **SIGNOFF OPEN**: every
-check passes but the mutant check, which stands in `signoff/pending`. **The block is not signed
-off.**
+Every figure comes from the closing run on commit e52a0aa (`runs/signoff-close.rst`) unless the
+last column names another run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock, `clk_acq` | 10.0 ns, setup uncertainty 0.3 ns | setup slack +2.178 ns at slow (1.08 V, 125 C), 5% OCV | signoff-first |
-| Clock, `clk_disp` | 13.333 ns, setup uncertainty 0.4 ns | setup slack +3.78 ns at slow, extracted in the flow; the sign-off worst over both clocks is the `clk_acq` figure | route-first |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.219 ns slow, +0.073 ns fast | signoff-first |
-| Scan shift mode | 40 ns, both clocks | setup slack +27.74 ns, hold +0.073 ns | signoff-first |
-| Port budgets | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew 0.111 ns | signoff-first |
-| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | bench `workload` |
-| Size | about 31,000 cells | 31,950 logic cells, 33,612 cells at depth 7 | signoff-first |
-| Starting utilization | 53% over the L | 53.00% at the floorplan, 53.82% placed, 55.1% routed | signoff-first, route-first |
-| Static IR drop | 3% per rail | 0.042% VDD, 0.042% VSS (feed at assumed TopMetal2 crossings) | signoff-first |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | signoff-first |
-| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.88%, farthest cell 88.3 um | signoff-first |
-| DRC, LVS, antennas | clean | 0 markers (main and extra rules), LVS clean, 0 antenna violations | signoff-first |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff-first |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30), 85% (17 of 20): **open** | signoff-first |
-| Power | (recorded) | 42.4 mW on the workload run, typical corner (estimate: zero-delay activity) | signoff-first |
-| B stepping | metal-only ECO, both revisions signed off | not started | |
-| GDS XOR against the base | clean below Metal1 | not run (no B stepping yet) | |
+| Target | Specification | Base (`rast`) | Revision B (`rast_b`) | Run |
+|---|---|---|---|---|
+| Clock, `clk_acq` | 10.0 ns, setup uncertainty 0.3 ns | setup slack +2.306 ns at slow (1.08 V, 125 C), 5% OCV | +2.307 ns | closing run |
+| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.655 ns in the flow's extracted report | +3.654 ns in the ECO's report | closing run, `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt` |
+| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.234 / +0.132 / +0.064 ns | +0.234 / +0.132 / +0.064 ns | closing run |
+| Scan shift mode | 40 ns, both clocks | setup +30.20 ns, hold +0.064 ns | setup +30.20 ns, hold +0.064 ns | closing run |
+| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | closing run |
+| `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells | unchanged (frozen) | closing run (`make clock-report`), `runs/hold-sram.rst` |
+| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | closing run (bench `workload`) |
+| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | closing run |
+| Outline | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | closing run |
+| Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | closing run |
+| Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | closing run |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | closing run |
+| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | closing run, `doc/spares.rst` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations | same | closing run |
+| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | closing run |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | closing run |
+| Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | closing run |
+| Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | closing run |
+| GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | closing run (`make check-xor`) |
 
-Open items, each in `signoff/pending` or below:
+Open items and limits of what was checked:
 
-- The mutant bar: 25 of 30 caught, one short. The five survivors change nothing that the
-  specification lets the ports show (`tb/README.rst`).
-- The B stepping, its ECO scripts, its sign-off configuration and the GDS XOR are not started.
-- Density rules and metal fill are not run. The drop analysis assumes the chip's TopMetal2 pitch
-  (`doc/integration.rst`).
+- Density rules and metal fill are not run, since the chip fills. The drop analysis assumes the
+  chip's TopMetal2 pitch (`doc/integration.rst`).
+- The router leaves 69 markers where pins meet the notch of the L (`runs/route-congestion.rst`).
+  The sign-off command's DRC and routing checks pass with them.
+- Surviving mutants and why no port shows them are listed in `tb/README.rst`.
+- The reset release figures of `doc/interface.rst` are simulated at the nominal clocks only.
 
-RTL freeze: commit 7cf8015. The RTL has not changed since, and coverage runs in CI.
-
-Flat timing across a hierarchy does not apply: the block is one flat level.
+RTL freeze: commit 7cf8015. The RTL has changed once since, for the synchronizer and reset-mux
+warnings (`runs/synth-warnings.rst`), and bench, coverage, mutants and equivalence were rerun on
+it. Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | The specification: units, pipeline, credit loop, memories, clocks, floorplan |
-| `doc/interface.rst` | Ports, packets, registers, ordering, resets: what is seen at the block's edge |
+| `doc/plan.rst` | The specification: units, pipeline, credit loop, memories, clocks, floorplan, revision B |
+| `doc/interface.rst` | Ports, packets, registers, ordering, resets and release figures, revision B |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
-| `doc/integration.rst` | Outline, pins, supply feed, clocks, port budgets, hand-off views |
-| `runs/` | Run table (`runs/runs.csv`) and records of the runs that decided something |
+| `doc/integration.rst` | Outline, pins, supply feed, clocks, port budgets, hand-off views of both revisions |
+| `doc/spares.rst` | Spare-cell groups, the spares each ECO used and those left |
+| `runs/` | Run table (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and run records |
 | `formal/README.rst` | The protocol models |
 | `tb/README.rst` | The testbench's runs and known mutant survivors |
 | `scripts/README.rst` | The project's own checks |
@@ -64,22 +76,25 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Tools
 
-The flow needs the machine's synthesis, place-and-route, simulation and equivalence tools, whose
-commands live in `tools/` (see `tools/README.rst`), OpenROAD and KLayout for pictures and the GDS
-stream, Verilator, Rumur for `make model`, and the `signoff` command, which is the project's
-sign-off. The IHP SG13G2 kit is read where it is installed.
+The flow needs the machine's gatesyn (synthesis), laypnr (place and route), Poppy (simulation)
+and eqcheck (equivalence), whose commands live in `tools/` (see `tools/README.rst`), OpenROAD and
+KLayout for pictures, the GDS stream and the XOR, Rumur for `make model`, and the `signoff`
+command, which is the project's sign-off. The IHP SG13G2 kit is read where it is installed.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off command's lock, design, bench and mutant checks, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks |
-| `make bench` | The testbench's runs in the simulator |
-| `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make clock-report` | The project's own checks, each with a `-bad` target that must fail |
+| `make ci` | The test command: the sign-off command's lock, design, bench, mutant and coverage checks, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks |
+| `make bench`, `make bench-b` | The testbench's runs on the base, or on revision B's patched RTL and bench |
+| `make bench-random-start` | The reset runs from three random two-state starts |
+| `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make clock-report`, `make check-xor` | The project's own checks, each with a `-bad` target that must fail |
 | `make synth` | Synthesis (`make synth DEPTH=N` for another coalescer depth) |
 | `make place`, `make gds` | The flow through placement, or to the routed GDS |
-| `make handoff` | The hand-off views in `build/handoff/` |
+| `make eco`, `make eco-eq` | Both ECO scripts on the routed base, each change alone and both, with their equivalence proofs |
+| `make synth-b`, `make spare-map` | Revision B's RTL synthesized alone, and the spare-cell map |
+| `make handoff`, `make handoff-b` | The hand-off views of the base in `build/handoff/` and of revision B in `build/handoff_b/` |
 | `make model` | The protocol models (outside CI) |
-| `make signoff` | Every stage from a clean checkout to GDS, the whole sign-off and the project's own checks |
+| `make signoff` | Every stage from a clean checkout to both revisions' GDS, the whole sign-off of `rast` and `rast_b`, and the project's own checks on each |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the committed files.
