@@ -152,6 +152,22 @@ and +0.074 ns hold at fast before and after each ECO, and the sign-off command r
 the notch of the L are the same before and after (``runs/route-congestion.rst``), and no antenna
 violation was found before or after.
 
+Release 1.0
+-----------
+
+From commit 99ea609, in the same clone and build (the commits after e52a0aa change only documents
+and records), ``signoff run signoff/rast.toml --release -j 8`` and then
+``signoff run signoff/rast_b.toml --release -j 8`` passed, with every figure within 2% of
+``runs/signoff.csv``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 12 and 18 minutes. In a release of over 10,000 cells the command leaves out the kit's extra
+DRC rules; the closing run above ran them on both revisions and found no marker.
+
 Not run
 -------
 

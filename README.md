@@ -17,7 +17,11 @@ The picture is drawn from the routed GDS of the closing run (`make layout-image`
 
 Both revisions are signed off. The closing run (`runs/signoff-close.rst`) ran `make signoff` in a
 clean clone of commit e52a0aa with an empty `build/` and gave **SIGNOFF PASS** on `rast` and on
-`rast_b`, and every project check passed on both. Release 1.0 is named below.
+`rast_b`, and every project check passed on both.
+
+**Release 1.0 is commit 99ea609.** From it, `signoff run --release` passed on `signoff/rast.toml`
+and on `signoff/rast_b.toml`, with every figure within 2% of `runs/signoff.csv`
+(`runs/signoff-close.rst`, section Release 1.0).
 
 ## Targets and results
 
