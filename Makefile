@@ -111,16 +111,20 @@ bench-random-start:
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+# Revision B's bench on its patched RTL, so that a change to the tree that breaks the patches or revision B shows
+CI_B_CHECKS ?= lock,design,bench
 # Targets of the project's own checks
 CI_TARGETS ?= check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
 
 ci:
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --only $(CI_CHECKS) --out build/signoff-ci/$(TOP)
+	$(MAKE) $(ECO_BENCH_B)/patched build/eco/rtl_b/patched
+	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) --only $(CI_B_CHECKS) --out build/signoff-ci/$(TOP)_b
 	$(MAKE) $(or $(FLOW_PLACED),$(SYNTH_NETLIST))
 	$(MAKE) eq EQ_NETLIST=$(or $(FLOW_PLACED_NETLIST),$(SYNTH_NETLIST))
 	$(MAKE) early EARLY_INPUT=$(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 	$(if $(CI_TARGETS),$(MAKE) $(CI_TARGETS))
-	@echo "ci: $(words sign-off flow eq early $(CI_TARGETS)) passed, 0 failed"
+	@echo "ci: $(words sign-off sign-off-b flow eq early $(CI_TARGETS)) passed, 0 failed"
 
 # SIGN-OFF
 # Every level is rebuilt first: the base, both ECOs with their proofs, and revision B's synthesis and bench copy. The
@@ -148,4 +152,4 @@ signoff/$(TOP)_power.toml: $(FLOW_FINAL_DEF) scripts/power_sources.py
 	mv $@.new $@
 
 clean:
-	rm -rf build/synth build/eq build/bench build/signoff-early build/checks build/checks_b build/eco build/handoff_b $(FLOW_BUILD_DIRS)
+	rm -rf build/synth build/eq build/bench build/signoff-early build/signoff-ci build/checks build/checks_b build/eco build/handoff_b $(FLOW_BUILD_DIRS)
