@@ -106,3 +106,46 @@ check-xor-bad: $(XOR_BASE) $(XOR_REVISION)
 	  || status=$$?; \
 	grep '^XOR-\|DIFFERS' $(CHECK_XOR_BAD)/xor.txt; \
 	test $$status -eq 1 && grep -q '^XOR-FAIL: Activ' $(CHECK_XOR_BAD)/xor.txt
+
+# ANTENNAS ON THE GDS
+# The kit's antenna deck clears a gate of every rule once any diode is on its net, even one that only a higher metal
+# reaches, so a long lower wire into a gate passes. This copy counts a diode only from the layer that joins it, and
+# is built from the installed deck at run time.
+CHECK_GDS ?= $(FLOW_FINAL_GDS)
+CHECK_ANTENNA := $(CHECK_BUILD)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RUN = timeout 3600 $(KLAYOUT) -b -r $(CHECK_ANTENNA)/strict.drc -rd topcell=$(TOP) -rd threads=$(THREADS)
+
+.PHONY: check-antenna-gds check-antenna-gds-bad
+
+$(CHECK_ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(CHECK_ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	test "$$(grep -c "put('has_diode', 0)" $@.new)" -eq 1
+	test "$$(grep -c '"d" => diode, var =>' $@.new)" -eq 1
+	test "$$(grep -c 'area(d) > 0.16 ? 0 : area(#{var})' $@.new)" -eq 1
+	test "$$(grep -c "^script_dir = '/" $@.new)" -eq 1
+	mv $@.new $@
+
+check-antenna-gds: $(CHECK_ANTENNA)/strict.drc $(CHECK_GDS)
+	test -f "$(CHECK_GDS)"
+	rm -f $(CHECK_ANTENNA)/antenna.lyrdb
+	$(ANTENNA_RUN) -rd input=$(abspath $(CHECK_GDS)) -rd report=$(abspath $(CHECK_ANTENNA))/antenna.lyrdb \
+	  > $(CHECK_ANTENNA)/antenna.log 2>&1 || { tail -20 $(CHECK_ANTENNA)/antenna.log; exit 1; }
+	$(PYTHON) scripts/antenna_report.py $(CHECK_ANTENNA)/antenna.lyrdb | tee $(CHECK_ANTENNA)/antenna.txt
+
+# A copy of the GDS without its antenna diodes must fail on the SRAM inputs
+CHECK_ANTENNA_BAD := $(CHECK_BUILD)/antenna_bad
+check-antenna-gds-bad: $(CHECK_ANTENNA)/strict.drc $(CHECK_GDS)
+	rm -rf $(CHECK_ANTENNA_BAD)
+	mkdir -p $(CHECK_ANTENNA_BAD)
+	$(KLAYOUT) -zz -r scripts/gds_drop_cell.py -rd gds=$(CHECK_GDS) -rd out=$(CHECK_ANTENNA_BAD)/no_diodes.gds \
+	  -rd cell=sg13g2_antennanp
+	$(ANTENNA_RUN) -rd input=$(abspath $(CHECK_ANTENNA_BAD))/no_diodes.gds \
+	  -rd report=$(abspath $(CHECK_ANTENNA_BAD))/antenna.lyrdb > $(CHECK_ANTENNA_BAD)/antenna.log 2>&1 \
+	  || { tail -20 $(CHECK_ANTENNA_BAD)/antenna.log; exit 1; }
+	status=0; $(PYTHON) scripts/antenna_report.py $(CHECK_ANTENNA_BAD)/antenna.lyrdb > $(CHECK_ANTENNA_BAD)/antenna.txt \
+	  || status=$$?; \
+	cat $(CHECK_ANTENNA_BAD)/antenna.txt; \
+	test $$status -eq 1 && grep -q '^ANTENNA FAIL' $(CHECK_ANTENNA_BAD)/antenna.txt
