@@ -130,8 +130,8 @@ ci:
 # Every level is rebuilt first: the base, both ECOs with their proofs, and revision B's synthesis and bench copy. The
 # command runs on the base and on revision B, and the targets of the project's own checks follow on each, all of them
 # even when one fails.
-SIGNOFF_TARGETS ?= check-floorplan clock-report check-scan check-reset-x
-SIGNOFF_B_TARGETS ?= check-scan check-reset-x-netlist check-xor
+SIGNOFF_TARGETS ?= check-floorplan clock-report check-scan check-reset-x check-antenna-gds
+SIGNOFF_B_TARGETS ?= check-scan check-reset-x-netlist check-xor check-antenna-gds
 SIGNOFF_B_NETLIST := $(ECO_BUILD)/b/final.v
 
 signoff: $(SYNTH_NETLIST) $(FLOW_FINAL) $(FLOW_FINAL_GDS) signoff/$(TOP)_power.toml eco synth-b $(ECO_BENCH_B)/patched
@@ -139,7 +139,8 @@ signoff: $(SYNTH_NETLIST) $(FLOW_FINAL) $(FLOW_FINAL_GDS) signoff/$(TOP)_power.t
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_TARGETS) CHECK_NETLIST=$(FLOW_FINAL_NETLIST) || status=1; \
-	$(MAKE) -k $(SIGNOFF_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_B_NETLIST) CHECK_BUILD=build/checks_b CHECK_REVISION=b0 || status=1; \
+	$(MAKE) -k $(SIGNOFF_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_B_NETLIST) CHECK_GDS=$(ECO_BUILD)/b/final.gds \
+	  CHECK_BUILD=build/checks_b CHECK_REVISION=b0 || status=1; \
 	exit $$status
 
 # The chip's TopMetal2 straps run east-west at this pitch and feed the block's TopMetal1 straps where they cross

@@ -108,13 +108,13 @@ check-xor-bad: $(XOR_BASE) $(XOR_REVISION)
 	test $$status -eq 1 && grep -q '^XOR-FAIL: Activ' $(CHECK_XOR_BAD)/xor.txt
 
 # ANTENNAS ON THE GDS
-# The kit's antenna deck clears a gate of every rule once any diode is on its net, even one that only a higher metal
-# reaches, so a long lower wire into a gate passes. This copy counts a diode only from the layer that joins it, and
-# is built from the installed deck at run time.
+# The sign-off DRC leaves out the kit's antenna deck, which runs here. That deck clears a gate of every rule once any
+# diode is on its net, even one that only a higher metal reaches, so a long lower wire into a gate passes. A stricter
+# copy, built from the installed deck at run time, counts a diode only from the layer that joins it. Both run at once.
 CHECK_GDS ?= $(FLOW_FINAL_GDS)
 CHECK_ANTENNA := $(CHECK_BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_RUN = timeout 3600 $(KLAYOUT) -b -r $(CHECK_ANTENNA)/strict.drc -rd topcell=$(TOP) -rd threads=$(THREADS)
+ANTENNA_THREADS := 4
 
 .PHONY: check-antenna-gds check-antenna-gds-bad
 
@@ -128,24 +128,36 @@ $(CHECK_ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	test "$$(grep -c "^script_dir = '/" $@.new)" -eq 1
 	mv $@.new $@
 
+# $(call antenna_decks,GDS,FOLDER): both decks' reports, antenna_kit.txt and antenna_strict.txt, in FOLDER
+define antenna_decks
+	rm -f $(2)/antenna_*.lyrdb $(2)/antenna_*.txt
+	pids=""; \
+	for deck in kit:$(ANTENNA_DECKS)/antenna.drc strict:$(CHECK_ANTENNA)/strict.drc; do \
+	  timeout 3600 $(KLAYOUT) -b -r $${deck#*:} -rd input=$(abspath $(1)) -rd topcell=$(TOP) -rd threads=$(ANTENNA_THREADS) \
+	    -rd report=$(abspath $(2))/antenna_$${deck%%:*}.lyrdb > $(2)/antenna_$${deck%%:*}.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -5 $(2)/antenna_*.log; exit 1; }
+	for deck in kit strict; do \
+	  $(PYTHON) scripts/antenna_report.py $(2)/antenna_$$deck.lyrdb > $(2)/antenna_$$deck.txt; \
+	  echo $$? > $(2)/antenna_$$deck.status; \
+	done; \
+	cat $(2)/antenna_kit.txt $(2)/antenna_strict.txt
+endef
+
 check-antenna-gds: $(CHECK_ANTENNA)/strict.drc $(CHECK_GDS)
 	test -f "$(CHECK_GDS)"
-	rm -f $(CHECK_ANTENNA)/antenna.lyrdb
-	$(ANTENNA_RUN) -rd input=$(abspath $(CHECK_GDS)) -rd report=$(abspath $(CHECK_ANTENNA))/antenna.lyrdb \
-	  > $(CHECK_ANTENNA)/antenna.log 2>&1 || { tail -20 $(CHECK_ANTENNA)/antenna.log; exit 1; }
-	$(PYTHON) scripts/antenna_report.py $(CHECK_ANTENNA)/antenna.lyrdb | tee $(CHECK_ANTENNA)/antenna.txt
+	$(call antenna_decks,$(CHECK_GDS),$(CHECK_ANTENNA))
+	test "$$(cat $(CHECK_ANTENNA)/antenna_kit.status $(CHECK_ANTENNA)/antenna_strict.status)" = "$$(printf '0\n0')"
 
-# A copy of the GDS without its antenna diodes must fail on the SRAM inputs
+# A copy of the GDS without its antenna diodes must fail in both decks
 CHECK_ANTENNA_BAD := $(CHECK_BUILD)/antenna_bad
 check-antenna-gds-bad: $(CHECK_ANTENNA)/strict.drc $(CHECK_GDS)
 	rm -rf $(CHECK_ANTENNA_BAD)
 	mkdir -p $(CHECK_ANTENNA_BAD)
 	$(KLAYOUT) -zz -r scripts/gds_drop_cell.py -rd gds=$(CHECK_GDS) -rd out=$(CHECK_ANTENNA_BAD)/no_diodes.gds \
 	  -rd cell=sg13g2_antennanp
-	$(ANTENNA_RUN) -rd input=$(abspath $(CHECK_ANTENNA_BAD))/no_diodes.gds \
-	  -rd report=$(abspath $(CHECK_ANTENNA_BAD))/antenna.lyrdb > $(CHECK_ANTENNA_BAD)/antenna.log 2>&1 \
-	  || { tail -20 $(CHECK_ANTENNA_BAD)/antenna.log; exit 1; }
-	status=0; $(PYTHON) scripts/antenna_report.py $(CHECK_ANTENNA_BAD)/antenna.lyrdb > $(CHECK_ANTENNA_BAD)/antenna.txt \
-	  || status=$$?; \
-	cat $(CHECK_ANTENNA_BAD)/antenna.txt; \
-	test $$status -eq 1 && grep -q '^ANTENNA FAIL' $(CHECK_ANTENNA_BAD)/antenna.txt
+	$(call antenna_decks,$(CHECK_ANTENNA_BAD)/no_diodes.gds,$(CHECK_ANTENNA_BAD))
+	test "$$(cat $(CHECK_ANTENNA_BAD)/antenna_kit.status $(CHECK_ANTENNA_BAD)/antenna_strict.status)" = "$$(printf '1\n1')"
+	grep -q '^ANTENNA FAIL' $(CHECK_ANTENNA_BAD)/antenna_kit.txt
+	grep -q '^ANTENNA FAIL' $(CHECK_ANTENNA_BAD)/antenna_strict.txt
