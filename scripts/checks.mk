@@ -139,8 +139,8 @@ define antenna_decks
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status -eq 0 || { tail -5 $(2)/antenna_*.log; exit 1; }
 	for deck in kit strict; do \
-	  $(PYTHON) scripts/antenna_report.py $(2)/antenna_$$deck.lyrdb > $(2)/antenna_$$deck.txt; \
-	  echo $$? > $(2)/antenna_$$deck.status; \
+	  status=0; $(PYTHON) scripts/antenna_report.py $(2)/antenna_$$deck.lyrdb > $(2)/antenna_$$deck.txt || status=$$?; \
+	  echo $$status > $(2)/antenna_$$deck.status; \
 	done; \
 	cat $(2)/antenna_kit.txt $(2)/antenna_strict.txt
 endef
