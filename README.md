@@ -92,7 +92,7 @@ command, which is the project's sign-off. The IHP SG13G2 kit is read where it is
 | `make ci` | The test command: the sign-off command's lock, design, bench, mutant and coverage checks, its bench on revision B, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks |
 | `make bench`, `make bench-b` | The testbench's runs on the base, or on revision B's patched RTL and bench |
 | `make bench-random-start` | The reset runs from three random two-state starts |
-| `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make clock-report`, `make check-xor` | The project's own checks, each with a `-bad` target that must fail |
+| `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make clock-report`, `make check-xor`, `make check-antenna-gds` | The project's own checks, each with a `-bad` target that must fail |
 | `make synth` | Synthesis (`make synth DEPTH=N` for another coalescer depth) |
 | `make place`, `make gds` | The flow through placement, or to the routed GDS |
 | `make eco`, `make eco-eq` | Both ECO scripts on the routed base, each change alone and both, with their equivalence proofs |
