@@ -106,6 +106,14 @@ Fill inside the block's outline must be the same in both steppings on every laye
 (active and poly fill), or the chip's B stepping would need new front-end masks. We suggest that the
 chip keeps its front-end fill of the base and fills only metal again for revision B.
 
+Antennas
+--------
+
+Each revision's GDS passes the kit's antenna deck and a stricter copy of it, in which a diode
+protects a gate only from the layer that joins it (``runs/antenna-gds.rst``). The block's nets
+end inside the block, so the chip's nets to the block's pins are the chip's to check. The LEF
+gives the gate area behind each input pin and the diffusion area behind each output for that.
+
 Clocks and resets
 -----------------
 

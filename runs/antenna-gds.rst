@@ -91,6 +91,16 @@ decks. The fixed base passed::
     ANTENNA PASS: 0 markers in 31 rules (build/checks/antenna/antenna_kit.lyrdb)
     ANTENNA PASS: 0 markers in 31 rules (build/checks/antenna/antenna_strict.lyrdb)
 
+The copy without diodes failed in both, as it must (11 minutes)::
+
+    ANTENNA FAIL: 6 markers in 3 rules (build/checks/antenna_bad/antenna_kit.lyrdb)
+    ANTENNA FAIL: 36 markers in 5 rules (build/checks/antenna_bad/antenna_strict.lyrdb)
+
+Its first run stopped at the report step instead, since the shell's exit-on-error ended the loop at
+the first failing report. Each report's status is now kept (commit 658a3c7). In the closing run of
+commit 65ce2a1 (``runs/signoff-close.rst``) both decks found no marker on the base's GDS and none on
+revision B's.
+
 Not checked
 -----------
 

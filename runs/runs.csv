@@ -19,3 +19,6 @@ ECO flag on the final base (extracted),2.291,0.000,0.074,,69,924379
 ECO revision B on the final base: stall then flag (extracted),2.291,0.000,0.074,,69,924379
 closing sign-off of the base (make signoff, clean clone of e52a0aa),2.306,0.000,0.064,0,0,924352
 closing sign-off of revision B (same run),2.307,0.000,0.064,0,0,924352
+base with fill cells placed again after the route (extracted),2.291,0.000,0.074,,69,924352
+closing sign-off of the base (make signoff, clean clone of 65ce2a1),2.306,0.000,0.064,0,0,924352
+closing sign-off of revision B (same run),2.307,0.000,0.064,0,0,924352

@@ -1,8 +1,8 @@
 Closing sign-off of both revisions
 ==================================
 
-We ran ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` twice, each time in a fresh clone beside the
-working tree (so that the lock check is judged) with an empty ``build/``. The make synthesized the
+We ran ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` three times, each time in a fresh clone
+beside the working tree (so that the lock check is judged) with an empty ``build/``. The make synthesized the
 RTL, ran the flow to the routed GDS, applied both ECO scripts to the routed base with their
 equivalence proofs, synthesized revision B's patched RTL, made the B bench copy, and then ran the
 sign-off command on ``signoff/rast.toml`` and ``signoff/rast_b.toml`` and the project's own checks on
@@ -64,6 +64,32 @@ The project's own checks on the base's routed netlist and on revision B's::
 ``rebuilt``, ``levels`` and ``faults`` do not apply (no listed view, no hardened block, no planted
 fault). The base's ``frozen`` does not apply, since only revision B freezes a start. Density was
 not checked by the DRC, as the chip fills.
+
+Third run: commit 65ce2a1
+-------------------------
+
+The kit's antenna deck, which the sign-off DRC leaves out, marked three decap cells that the router
+had placed beside its own diodes (``runs/antenna-gds.rst``). The flow now places every fill cell
+again after the route, and ``make signoff`` runs the kit's antenna deck and a stricter copy on both
+revisions' GDS (``make check-antenna-gds``). We ran ``make signoff SIGNOFF_FLAGS="-j 8 --record"``
+again in a fresh clone of commit 65ce2a1 with an empty ``build/``. It took 104 minutes and ended with
+exit 0::
+
+    SIGNOFF PASS rast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS rast_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    check_floorplan: 9 passed, 0 failed
+    SCAN PASS: 8 chains, lengths 1276 1276 1277 1276 1277 1276 1277 105, 9040 flops   (base and B)
+    XCHECK PASS: test both / acq / disp      (RTL, base netlist, B netlist with +revision=b0)
+    XOR: CLEAN below Metal1 on 5 front-end layers (Activ.drawing GatPoly.drawing Cont.drawing
+      pSD.drawing NWell.drawing) and 5 other layers
+    ANTENNA PASS: 0 markers in 31 rules (build/checks/antenna/antenna_kit.lyrdb)
+    ANTENNA PASS: 0 markers in 31 rules (build/checks/antenna/antenna_strict.lyrdb)
+    ANTENNA PASS: 0 markers in 31 rules (build/checks_b/antenna/antenna_kit.lyrdb)
+    ANTENNA PASS: 0 markers in 31 rules (build/checks_b/antenna/antenna_strict.lyrdb)
+
+The ``--record`` pass wrote the same figures to ``runs/signoff.csv`` as the second run, so the
+file did not change. The ECO figures below and the clock report are also the same. The figures in
+this record and in the README hold for both runs.
 
 Figures
 -------

@@ -15,9 +15,10 @@ The picture is drawn from the routed GDS of the closing run (`make layout-image`
 
 ## Status
 
-Both revisions are signed off. The closing run (`runs/signoff-close.rst`) ran `make signoff` in a
-clean clone of commit e52a0aa with an empty `build/` and gave **SIGNOFF PASS** on `rast` and on
-`rast_b`, and every project check passed on both.
+Both revisions are signed off. The closing run (`runs/signoff-close.rst`, third run) ran
+`make signoff` in a clean clone of commit 65ce2a1 with an empty `build/` and gave **SIGNOFF PASS**
+on `rast` and on `rast_b`, and every project check passed on both, the antenna decks on the GDS
+included.
 
 **Release 1.0 is commit 99ea609.** From it, `signoff run --release` passed on `signoff/rast.toml`
 and on `signoff/rast_b.toml`, with every figure within 2% of `runs/signoff.csv`
@@ -25,8 +26,8 @@ and on `signoff/rast_b.toml`, with every figure within 2% of `runs/signoff.csv`
 
 ## Targets and results
 
-Every figure comes from the closing run on commit e52a0aa (`runs/signoff-close.rst`) unless the
-last column names another run.
+Every figure comes from the closing run on commit 65ce2a1 (`runs/signoff-close.rst`) unless the
+last column names another run. The run before it, on commit e52a0aa, gave the same figures.
 
 | Target | Specification | Base (`rast`) | Revision B (`rast_b`) | Run |
 |---|---|---|---|---|
@@ -43,7 +44,7 @@ last column names another run.
 | Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | closing run |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | closing run |
 | Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | closing run, `doc/spares.rst` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations | same | closing run |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | closing run, `runs/antenna-gds.rst` |
 | Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | closing run |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | closing run |
 | Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | closing run |
