@@ -194,6 +194,21 @@ and records), ``signoff run signoff/rast.toml --release -j 8`` and then
 They took 12 and 18 minutes. In a release of over 10,000 cells the command leaves out the kit's extra
 DRC rules; the closing run above ran them on both revisions and found no marker.
 
+Release 1.1
+-----------
+
+From commit 3c3166e, in the clone and build of the third run (the commits after 65ce2a1 change only
+records, documents and the layout picture), ``signoff run signoff/rast.toml --release -j 8`` and
+then ``signoff run signoff/rast_b.toml --release -j 8`` passed, in 15 and 23 minutes::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.1 differs from release 1.0 only in the three fill cells beside the router's diodes,
+which are plain fill cells in place of decap cells, in both revisions.
+
 Not run
 -------
 

@@ -20,9 +20,11 @@ Both revisions are signed off. The closing run (`runs/signoff-close.rst`, third 
 on `rast` and on `rast_b`, and every project check passed on both, the antenna decks on the GDS
 included.
 
-**Release 1.0 is commit 99ea609.** From it, `signoff run --release` passed on `signoff/rast.toml`
-and on `signoff/rast_b.toml`, with every figure within 2% of `runs/signoff.csv`
-(`runs/signoff-close.rst`, section Release 1.0).
+**Release 1.1 is commit 3c3166e**, and the chip should take its views. From it, `signoff run
+--release` passed on `signoff/rast.toml` and on `signoff/rast_b.toml` (`runs/signoff-close.rst`,
+section Release 1.1). Release 1.0 (commit 99ea609) passed the same runs, but its layouts hold three
+decap cells beside the router's diodes, which the kit's antenna deck marks. Release 1.1 has plain
+fill cells there and is otherwise the same (`runs/antenna-gds.rst`).
 
 ## Targets and results
 
