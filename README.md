@@ -85,8 +85,8 @@ it. Flat timing across a hierarchy does not apply: the block is one flat level.
 
 The flow needs the machine's gatesyn (synthesis), laypnr (place and route), Poppy (simulation)
 and eqcheck (equivalence), whose commands live in `tools/` (see `tools/README.rst`), OpenROAD and
-KLayout for pictures, the GDS stream and the XOR, Rumur for `make model`, and the `signoff`
-command, which is the project's sign-off. The IHP SG13G2 kit is read where it is installed.
+KLayout for pictures, the GDS stream, the XOR and the antenna decks, Rumur for `make model`, and
+the `signoff` command, which is the project's sign-off. The IHP SG13G2 kit is read where it is installed.
 
 ## Commands
 
