@@ -303,8 +303,9 @@ Sweep rate
 A sweep issues one read-and-clear every two ``clk_acq`` cycles, which is the read-slot rate of a
 bank, and its words reach the FIFO with one constant latency. With ``out_ready`` held high they
 therefore leave one every two ``clk_acq`` cycles, each at the first ``clk_disp`` edge that finds it
-in the output stage. At the nominal clocks ``out_valid`` is low in about one ``clk_disp`` cycle of
-three during a sweep, never in two cycles in a row.
+in the output stage. This needs a ``clk_disp`` period shorter than two ``clk_acq`` periods, which
+the range of periods under Release keeps. At the nominal clocks ``out_valid`` is low in about one
+``clk_disp`` cycle of three during a sweep, never in two cycles in a row.
 
 A read-and-clear goes ahead of the coalescer at every bank port, so record traffic does not slow a
 sweep. The one exception is a word that has a read-modify-write of its own in flight when the sweep
@@ -318,10 +319,9 @@ taken after its ``SWEEP_START`` and no hit lands on a word while the sweep reads
    * - Sweep with ``out_ready`` held high
      - Figure
    * - Time between two raster words issued
-     - 2 ``clk_acq`` cycles (20 ns)
+     - 2 ``clk_acq`` cycles (20 ns at 100 MHz)
    * - First raster word out to word 8,191 out
-     - 8,191 intervals of 20 ns (163.82 us), within one ``clk_disp`` period, which is 12,286 or
-       12,287 ``clk_disp`` cycles
+     - 8,191 such intervals (163.82 us at 100 MHz), within one ``clk_disp`` period
 
 Bursts of tall spans
 ~~~~~~~~~~~~~~~~~~~~
@@ -329,8 +329,9 @@ Bursts of tall spans
 The coalescer depth D sets how long a burst of tall spans runs before the banks' credits hold it.
 Short records with spans of up to 57 rows never wait on credits, however many there are, because
 a bank then gets at most one word every two cycles and has at most three credits out (the plan's
-credit loop). A span of more than 57 rows needs two expander cycles and two words in some banks, and
-the front end holds for one of those cycles. Full-height columns at N = 16 therefore pass the
+credit loop). A span over more than eight row groups (every span of more than 64 rows, and a span of
+58 to 64 rows that starts late in its group) needs two expander cycles and two words in some banks,
+and the front end holds for one of those cycles. Full-height columns at N = 16 therefore pass the
 expander one every three cycles at best, with two words for every bank, while a bank retires one word
 every two cycles.
 
@@ -356,8 +357,10 @@ Resets
 ------
 
 Both resets assert asynchronously and are released through synchronizers. Each must stay low for
-at least 320 ns (32 ``clk_acq`` cycles, 24 ``clk_disp`` cycles) with both clocks running. The
-longest need is the display reset's flush, and the figure keeps more than twice its margin:
+at least 320 ns with both clocks running, which is 32 ``clk_acq`` and 24 ``clk_disp`` cycles at the
+nominal clocks and at least 32 and 21 cycles over the range of periods under Release. The longest
+need is the display reset's flush, and the figure keeps more than twice its margin at every period
+of that range:
 
 .. list-table::
    :header-rows: 1
@@ -368,10 +371,10 @@ longest need is the display reset's flush, and the figure keeps more than twice 
    * - ``rst_disp_n``
      - Request synchronizer into ``clk_acq`` (3 cycles), return of reads already issued (7),
        FIFO write-side clear (2), all before the display side reads the write pointer again
-     - 12 ``clk_acq`` cycles, 120 ns
+     - 12 ``clk_acq`` cycles, 96 to 120 ns
    * - ``rst_acq_n``
      - Request synchronizer into ``clk_disp`` (3 cycles) before the cleared pointer arrives
-     - 3 ``clk_disp`` cycles, 40 ns
+     - 3 ``clk_disp`` cycles, 33 to 45 ns
 
 The raster clear after ``rst_acq_n`` (1,024 cycles) follows the release and is not part of the
 minimum length.
@@ -409,47 +412,102 @@ Release
 ~~~~~~~
 
 Edges are counted from a reset's release, the first edge after it being edge 1. Each reset
-synchronizer releases its domain at its second edge.
+synchronizer releases its domain at its second edge. Below, T\ :sub:`acq` and T\ :sub:`disp` are
+the periods of ``clk_acq`` and ``clk_disp``, and floor and ceil round down and up to a whole edge. A
+figure whose path stays in one domain is exact. A figure whose path crosses to the other clock
+depends on the phase between the clocks and on the ratio of their periods, and is given as a range
+in both periods.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 20 24 30 13 13
 
    * - Released
      - Port
      - Rises at
+     - 10.0 and 13.333 ns
+     - 8.0 and 13.333 ns
    * - ``rst_acq_n``, alone or together with ``rst_disp_n``
      - ``rec_ready``
      - ``clk_acq`` edge 1,027
+     - 1,027
+     - 1,027
    * - ``rst_acq_n``, alone or together with ``rst_disp_n``
      - ``out_valid`` for the reply to a ``REG_READ`` offered from the first cycle
-     - ``clk_disp`` edge 779 to 781
+     - ``clk_disp`` edge floor(1,034 T\ :sub:`acq` / T\ :sub:`disp`) + 4 to
+       ceil(1,035 T\ :sub:`acq` / T\ :sub:`disp`) + 4
+     - 779 to 781
+     - 624 to 626
    * - ``rst_disp_n`` alone
      - ``rec_ready`` behind a ``REG_READ`` held by the reset
-     - ``clk_acq`` edge 5 to 7
+     - ``clk_acq`` edge floor(T\ :sub:`disp` / T\ :sub:`acq`) + 4 to
+       ceil(2 T\ :sub:`disp` / T\ :sub:`acq`) + 4
+     - 5 to 7
+     - 5 to 8
    * - ``rst_disp_n`` alone
      - ``out_valid`` for that ``REG_READ``'s reply
-     - ``clk_disp`` edge 12 (11 where the write falls just before edge 8, see below)
+     - ``clk_disp`` edge floor(8 T\ :sub:`acq` / T\ :sub:`disp`) + 6 to
+       floor(9 T\ :sub:`acq` / T\ :sub:`disp`) + 6
+     - 12
+     - 10 to 11
 
-After ``rst_acq_n`` the banks write the raster from edge 3 to edge 1,026, one word each per edge, and
-``rec_ready`` rises at the next edge. A ``REG_READ`` offered then is taken at edge 1,028, reaches the
-readout at edge 1,030 and is written into the FIFO at edge 1,035. After ``rst_disp_n`` the display
-domain's release reaches ``clk_acq`` through a two-stage synchronizer. The readout runs from the
-edge after that, takes the held ``REG_READ`` one edge later (``rec_ready`` rises at the same edge) and
-writes the reply into the FIFO five edges after that. In both cases the FIFO's write pointer reaches
-the display side through two synchronizer stages and one more register, so ``out_valid`` rises at the
-fourth ``clk_disp`` edge after the write.
+After ``rst_acq_n`` the banks write the raster from ``clk_acq`` edge 3 to edge 1,026, one word each
+per edge, and ``rec_ready`` rises at the next edge. A ``REG_READ`` offered then is taken at edge
+1,028, reaches the readout at edge 1,030 and is written into the FIFO at edge 1,035. That edge lies
+more than 1,034 and at most 1,035 ``clk_acq`` periods after the release. The FIFO's write pointer
+reaches the display side through two synchronizer stages and one more register, so ``out_valid``
+rises at the fourth ``clk_disp`` edge after the write. The display side is running by then, since
+its own release and the acquisition domain's release reach it within a few ``clk_disp`` cycles.
 
-After ``rst_disp_n`` the reply's write comes eight ``clk_acq`` edges after the first ``clk_acq``
-edge that follows ``clk_disp`` edge 2, and ``clk_disp`` edge 8 samples the write pointer only when
-the write lands before it. At the nominal periods eight ``clk_acq`` periods equal six ``clk_disp``
-periods, so the write lands after edge 8 by the time from edge 2 to that first ``clk_acq`` edge. Where a slightly longer ``clk_disp``
-period (the bench's 13.34 ns, or a slow oscillator) puts the write less than a sampling window
-(0.05 ns) before edge 8, the pointer may already be taken there and ``out_valid`` rises at edge 11.
+After ``rst_disp_n`` the display domain is released at ``clk_disp`` edge 2, more than one and at most
+two ``clk_disp`` periods after the release. That state reaches ``clk_acq`` through a two-stage
+synchronizer, whose first stage takes it at the first ``clk_acq`` edge after ``clk_disp`` edge 2.
+The readout runs from the edge after the second stage, takes the held ``REG_READ`` one edge later
+(``rec_ready`` rises at that edge, the third after the first stage) and writes the reply into the
+FIFO five edges after that. The write therefore comes more than 8 and at most 9 ``clk_acq`` periods
+after ``clk_disp`` edge 2, and ``out_valid`` rises at the fourth ``clk_disp`` edge after it.
 
-The ranges come from the phase between the two clocks, at the nominal clocks. A synchronizer whose
-input changes inside its first stage's sampling window may take one edge more, so in silicon each
-crossing on a path may add one edge of its receiving clock.
+The ranges are the extremes over every phase between the clocks. An edge that comes at the same
+instant as the change it would sample takes the old value, as in a simulation without delays, so
+the bounds count such an edge as coming before the change. At the nominal periods eight
+``clk_acq`` periods exceed six ``clk_disp`` periods by 2 ps, so the reply after ``rst_disp_n``
+rises at edge 12 in every phase. With a ``clk_disp`` period a little longer than 13.333 ns the
+write can land before edge 8, and the lower bound falls to edge 11.
+
+A synchronizer whose input changes inside its first stage's sampling window may take one edge more
+of its receiving clock, so in silicon each crossing on a path can add one edge to the upper bound.
+The reply after ``rst_acq_n`` crosses once and may then rise as late as
+ceil(1,035 T\ :sub:`acq` / T\ :sub:`disp`) + 5, and ``rec_ready`` after ``rst_disp_n`` crosses once
+and may rise as late as ceil(2 T\ :sub:`disp` / T\ :sub:`acq`) + 5. The reply after ``rst_disp_n``
+crosses twice. One more ``clk_acq`` edge delays its write by one period, so it may rise as late as
+floor(10 T\ :sub:`acq` / T\ :sub:`disp`) + 7. The lower bounds do not move.
+
+Range of periods
+~~~~~~~~~~~~~~~~
+
+The release figures, the reset's minimum length and the sweep rate hold for T\ :sub:`acq` from 8.0
+to 10.0 ns and T\ :sub:`disp` from 11.111 to 15.0 ns, in any phase and with either clock drifting
+inside its range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - End
+     - Reason
+   * - T\ :sub:`acq` 10.0 ns
+     - The base grade. A slower ``clk_acq`` takes records of eight samples per beat below 800 MS/s.
+   * - T\ :sub:`acq` 8.0 ns
+     - The 125 MHz grade (one gigasample per second). The released views are timed at 10.0 ns only.
+   * - T\ :sub:`disp` 15.0 ns
+     - A sweep issues one word every two ``clk_acq`` cycles and the display sends at most one per
+       ``clk_disp`` cycle, so the display must drain one word every two ``clk_acq`` cycles for the
+       sweep rate to hold. That bounds T\ :sub:`disp` from above by 2 T\ :sub:`acq`, which is
+       16.0 ns at the 125 MHz grade. 15.0 ns leaves 6% of it for the drift of both oscillators.
+   * - T\ :sub:`disp` 11.111 ns
+     - Timing of the display domain. Its worst ``clk_disp`` path has +3.655 ns of slack at 13.333 ns
+       in the released layout, so about +1.4 ns at 11.111 ns (an estimate, since the views are
+       timed at 13.333 ns only). The release bounds themselves need no lower end.
 
 Revision B
 ----------

@@ -89,9 +89,37 @@ Span expander
 
 Row group g = row >> 3 (0 to 15) lives in bank g mod 8, at SRAM address {column[8:0], g[3]}. A word
 carries the 8-bit row mask of its group, and lane *i* of the 64-bit increment is +1 where mask bit *i*
-is set, so only the mask and the address cross the die. A span of 57 rows or fewer covers at most
-eight consecutive groups, that is one word per bank. A longer span needs two words in some banks and
-takes two cycles. Words leave from one register stage and reach every coalescer in the next cycle.
+is set, so only the mask and the address cross the die. A span that covers at most eight
+consecutive groups is sent in one cycle, one word per bank. A span over more groups needs two words
+in some banks. The expander sends the lower group of every bank in one cycle and the upper groups in
+the next, and the whole front end holds during the first of them. Such a column therefore costs one
+cycle more than its beats at the record port, while the banks' credits last:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 18 36
+
+   * - Span
+     - Row groups covered
+     - Expander cycles
+     - Cycles per column at the record port
+   * - 1 to 57 rows
+     - 1 to 8
+     - 1
+     - N/8 (2 at N = 16)
+   * - 58 to 64 rows
+     - 8 or 9, by the span's first row
+     - 1 or 2
+     - N/8 or N/8 + 1
+   * - 65 to 128 rows
+     - 9 to 16
+     - 2
+     - N/8 + 1 (3 at N = 16)
+
+At N = 16 a column of more than eight groups brings up to two words to a bank every three cycles,
+more than a bank retires, so a burst of them ends up waiting for credits (see Flow control). At
+N = 32 it brings two words every five cycles, and the figure above holds for any length of record.
+Words leave from one register stage and reach every coalescer in the next cycle.
 
 Coalescer and bank
 ~~~~~~~~~~~~~~~~~~
