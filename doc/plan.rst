@@ -92,34 +92,53 @@ carries the 8-bit row mask of its group, and lane *i* of the 64-bit increment is
 is set, so only the mask and the address cross the die. A span that covers at most eight
 consecutive groups is sent in one cycle, one word per bank. A span over more groups needs two words
 in some banks. The expander sends the lower group of every bank in one cycle and the upper groups in
-the next, and the whole front end holds during the first of them. Such a column therefore costs one
-cycle more than its beats at the record port, while the banks' credits last:
+the next, and the whole front end holds during the first of them. Words leave from one register
+stage and reach every coalescer in the next cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 18 36
+   :widths: 30 40 30
 
    * - Span
      - Row groups covered
      - Expander cycles
-     - Cycles per column at the record port
    * - 1 to 57 rows
      - 1 to 8
      - 1
-     - N/8 (2 at N = 16)
    * - 58 to 64 rows
      - 8 or 9, by the span's first row
      - 1 or 2
-     - N/8 or N/8 + 1
    * - 65 to 128 rows
      - 9 to 16
      - 2
-     - N/8 + 1 (3 at N = 16)
 
-At N = 16 a column of more than eight groups brings up to two words to a bank every three cycles,
-more than a bank retires, so a burst of them ends up waiting for credits (see Flow control). At
-N = 32 it brings two words every five cycles, and the figure above holds for any length of record.
-Words leave from one register stage and reach every coalescer in the next cycle.
+``rec_ready`` is a flop, so it falls one cycle behind a hold and stays low for two cycles, the second
+while the skid buffer drains. Where the holds come close together the front end is the slower side
+and a column costs its beats and the hold. Where they are further apart each hold costs the port both
+cycles. While the banks' credits last, a column takes these cycles at the record port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - N
+     - Span of at most eight groups
+     - Span of more than eight groups
+   * - 16, 20
+     - N/8 (2, 2.5)
+     - Limited by credits (see below)
+   * - 24, 28
+     - N/8 (3, 3.5)
+     - N/8 + 1 (4, 4.5)
+   * - 32 and more
+     - N/8
+     - N/8 + 2 (6 at N = 32)
+
+At N = 16 and 20 the front end would pass a column of more than eight groups every 3 or 3.5 cycles,
+which brings up to two words to a bank faster than the bank retires them, so a burst of them ends
+up waiting for credits (see Flow control). From N = 24 on a bank gets at most two words in four
+cycles and the credits last for any length of record. The ``tall_spans`` run checks the figures at
+N = 24 and N = 32. The others come from scratch runs of the same record (``runs/bench-ratios.rst``).
 
 Coalescer and bank
 ~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 diff --git a/model/rast_model.sv b/model/rast_model.sv
-index 4eb89f7..c576d23 100644
+index a0e1243..89dbebb 100644
 --- a/model/rast_model.sv
 +++ b/model/rast_model.sv
 @@ -16,8 +16,15 @@ package rast_model_pkg;
@@ -20,15 +20,15 @@ index 4eb89f7..c576d23 100644
  
    // TIMING FIGURES
    localparam int SWEEP_WORD_CYCLES   = 2;     // clk_acq cycles between the raster words of a sweep
-@@ -37,6 +44,7 @@ package rast_model_pkg;
+@@ -67,6 +74,7 @@ package rast_model_pkg;
    localparam int TALL_BURST_STALLS   = 6;
    localparam int TALL_LONG_COLUMNS   = 12;    // also waits on credits
    localparam int TALL_LONG_HOLDS     = 9;
 +  localparam int TALL_RESERVE_SHIFT  = 2;     // revision B keeps one entry in reserve, two columns earlier
  
-   // sticky status bit states
-   localparam int STICKY_CLEAR   = 0;
-@@ -89,6 +97,13 @@ package rast_model_pkg;
+   // Record port pace while the banks' credits last: cycles with rec_ready low a column of more than
+   // eight row groups, with the expander's holds four cycles apart and then five or more
+@@ -127,6 +135,13 @@ package rast_model_pkg;
      bit active_value;  // SWEEP_ACTIVE is set by the caller, which knows the timing
      bit active_known;
  
@@ -42,7 +42,7 @@ index 4eb89f7..c576d23 100644
      // RECORD STATE
      int n;
      int column;
-@@ -104,9 +119,17 @@ package rast_model_pkg;
+@@ -142,9 +157,17 @@ package rast_model_pkg;
      longint hits_added;
  
      function new();
@@ -60,7 +60,7 @@ index 4eb89f7..c576d23 100644
      function void reset_acq();
        for (int i = 0; i < COUNTERS; i++) begin
          count[i] = 0;
-@@ -122,6 +145,10 @@ package rast_model_pkg;
+@@ -160,6 +183,10 @@ package rast_model_pkg;
        flushed_state = STICKY_CLEAR;
        active_value = 0;
        active_known = 0;
@@ -71,7 +71,7 @@ index 4eb89f7..c576d23 100644
        column_lo = 0;
        column_hi = 0;
        last_row = 0;
-@@ -229,7 +256,7 @@ package rast_model_pkg;
+@@ -267,7 +294,7 @@ package rast_model_pkg;
        reply.mask = 32'hFFFF_FFFF;
        case (addr)
          ADDR_RATIO: reply.value = 32'(ratio);
@@ -80,7 +80,7 @@ index 4eb89f7..c576d23 100644
          ADDR_STATUS: begin
            reply.value[0] = active_value;
            reply.mask[0] = active_known;
-@@ -239,16 +266,65 @@ package rast_model_pkg;
+@@ -277,16 +304,65 @@ package rast_model_pkg;
            reply.mask[2] = (flushed_state != STICKY_UNKNOWN);
            aborted_state = STICKY_CLEAR;
            flushed_state = STICKY_CLEAR;
@@ -146,7 +146,7 @@ index 4eb89f7..c576d23 100644
        for (int w = 0; w < WORDS; w++)
          swept[w] = 0;
      endfunction
-@@ -316,19 +392,29 @@ package rast_model_pkg;
+@@ -354,19 +430,29 @@ package rast_model_pkg;
          lost[index] = pend_taken_max - pend_taken_min;
          pend[index] = 0;
        end
@@ -177,10 +177,10 @@ index 4eb89f7..c576d23 100644
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
 diff --git a/tb/README.rst b/tb/README.rst
-index 9e5926d..b5dd84b 100644
+index 0c4fe3c..cccb547 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -267,3 +267,122 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+@@ -298,3 +298,126 @@ In gate-level simulation every run starts from random states. For the RTL, the r
  ``rast`` instance started from a random two-state value, for three seeds (``make
  bench-random-start``, described in ``tools/README.rst``). All nine runs passed on commit 7882757's
  RTL.
@@ -215,7 +215,7 @@ index 9e5926d..b5dd84b 100644
 +``stepping_b``
 +~~~~~~~~~~~~~~
 +
-+About 1 ms simulated and 2.5 s in Verilator on the patched RTL.
++About 1.2 ms simulated and 2.5 s in Verilator on the patched RTL.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -257,8 +257,8 @@ index 9e5926d..b5dd84b 100644
 +   * - Resets
 +     - ``rst_disp_n`` after a word at 255 left (flag kept), long before one (flag clear), with one
 +       in the FIFO (dropped, flag set), and with no sweep (flag kept). Records held at the port by
-+       the sweep stream from 100 ns after the fall (five beats in ten cycles). A word that the stopped sweep
-+       read does not set the flag again in the next sweep. ``rst_acq_n`` alone and with
++       the sweep stream from ten cycles after the fall (five beats in ten cycles). A word that the
++       stopped sweep read does not set the flag again in the next sweep. ``rst_acq_n`` alone and with
 +       ``rst_disp_n`` after a word at 255 left: the first access after the release, a ``STATUS``
 +       read, shows the flag clear.
 +
@@ -268,21 +268,25 @@ index 9e5926d..b5dd84b 100644
 +Every base check stays, and three follow the B stall rule.
 +
 +- In ``sweep_stream`` the ``SWEEP_START`` meant for the middle of a sweep is queued without waiting,
-+  since the hold term keeps the record port low while the sweep issues. It is then taken when the
-+  display stall stops the sweep, and must still be ignored (two in the run).
++  since the hold term keeps the record port low while the sweep issues. It goes ahead of the
++  records already queued, because a ``REG_READ`` among them would wait for FIFO room while the
++  display stall stops the sweep, and hold the port with it. It is taken at the latest in that
++  stall and must still be ignored (two in the run).
 +- The records queued beside a sweep need not be taken by column 320, since the hold term stalls
-+  them. They must be taken within 400 ``clk_acq`` cycles of the sweep's last word (34 seen).
++  them. They must be taken within 400 ``clk_acq`` cycles of the sweep's last word (34 to 104 seen
++  over the six pairs of periods).
 +- Tall-span bursts meet the credit term two columns earlier, as ``doc/interface.rst`` derives:
 +  8 full-height columns with at most 6 cycles low and 10 columns with more than 9 (6 and 18 seen).
 +
 +Results on revision B
 +~~~~~~~~~~~~~~~~~~~~~
 +
-+With ``eco/stall.patch`` and ``eco/flag.patch`` applied, all twelve runs of ``design_b.json`` pass
-+(``make bench-b``). In ``stepping_b`` one fit explains all six bursts: 8 cycles from the
++With ``eco/stall.patch`` and ``eco/flag.patch`` applied, the twelve runs of ``design_b.json``
++pass at each of the six pairs of periods above (``make bench-ratios``). In ``stepping_b`` one fit explains all six bursts: 8 cycles from the
 +``RECORD_START`` to the first send and 3 cycles a column. The bursts bring bank 0 down to 2, 1,
 +1, 1, 1 and 0 free entries. A sweep with ``out_ready`` high held ``rec_ready`` low in 998 of 998
-+cycles, and ``rec_ready`` rose 23 cycles after ``out_ready`` fell. A ``STATUS`` read taken 1 to
++cycles, ``rec_ready`` rose 23 to 25 cycles after ``out_ready`` fell, and it fell again 7 cycles
++after ``out_ready`` rose. A ``STATUS`` read taken 1 to
 +4 cycles after the ``SWEEP_START`` showed the flag clear and the next read showed it set. A read
 +offered later was taken only after the sweep stopped (39 or 40 cycles), and showed it set.
 +
@@ -314,10 +318,10 @@ index 7f31c1a..115bb0f 100644
  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 diff --git a/tb/rast_tb.sv b/tb/rast_tb.sv
-index 9b26124..3b87431 100644
+index 0031356..6c2b17f 100644
 --- a/tb/rast_tb.sv
 +++ b/tb/rast_tb.sv
-@@ -1291,7 +1291,7 @@ module rast_tb;
+@@ -1379,7 +1379,7 @@ module rast_tb;
        wait_words(600);
  
        // a SWEEP_START inside a sweep is ignored
@@ -326,7 +330,7 @@ index 9b26124..3b87431 100644
        wait_words(1500);
  
        // display stalls with the FIFO full, reads wait behind raster words
-@@ -1337,6 +1337,9 @@ module rast_tb;
+@@ -1425,6 +1425,9 @@ module rast_tb;
      sweep_beside_records_phase();
    endtask
  
@@ -336,7 +340,7 @@ index 9b26124..3b87431 100644
    // SWEEP BESIDE RECORDS
    // Records stream into columns 384 to 503 while the sweep reads the first 200 columns, so that
    // every bank is busy with increments but none of them meets a word the sweep is reading. The
-@@ -1358,11 +1361,24 @@ module rast_tb;
+@@ -1446,11 +1449,24 @@ module rast_tb;
          queue_record(stim_rng.range(384, 440), stim_rng.range(8, 64), SHAPE_BAND, 30, 57);
        @(posedge clk_acq);
      end
@@ -366,7 +370,7 @@ index 9b26124..3b87431 100644
      sweep_beside_records = 0;
      if (sweeps_timed != timed_before + 1)
        fail("bench: the sweep beside records was not timed");
-@@ -2097,26 +2113,30 @@ module rast_tb;
+@@ -2218,26 +2234,30 @@ module rast_tb;
      longint stalls;
      longint burst_max;
      longint long_min;
@@ -403,24 +407,24 @@ index 9b26124..3b87431 100644
      queue_sweep();
      wait_idle();
    endtask
-@@ -2212,6 +2232,8 @@ module rast_tb;
+@@ -2333,6 +2353,8 @@ module rast_tb;
      wait_idle();
    endtask
  
 +  `include "rast_tb_b.svh"
 +
    // MAIN
-   real watchdog_ns = 0.0;
- 
-@@ -2239,6 +2261,7 @@ module rast_tb;
+   // Watchdogs are set at the nominal clocks and scaled by the larger of the two periods' ratios to
+   // the nominal ones, so that a run at any periods in the specified range keeps its margin.
+@@ -2369,6 +2391,7 @@ module rast_tb;
        "murphi": watchdog_ns = 600_000.0;
        "tall_spans": watchdog_ns = 1_500_000.0;
        "short_stream": watchdog_ns = 600_000.0;
 +      "stepping_b": watchdog_ns = 4_000_000.0;
        default: watchdog_ns = 1000.0;
      endcase
-     $display("test %s seed %0d clk_acq %.3f ns clk_disp %.3f ns", test_name, seed, acq_period, disp_period);
-@@ -2254,6 +2277,7 @@ module rast_tb;
+     watchdog_ns *= watchdog_scale();
+@@ -2385,6 +2408,7 @@ module rast_tb;
        "murphi": test_murphi();
        "tall_spans": test_tall_spans();
        "short_stream": test_short_stream();
@@ -430,10 +434,10 @@ index 9b26124..3b87431 100644
      ready_mode = READY_HIGH;
 diff --git a/tb/rast_tb_b.svh b/tb/rast_tb_b.svh
 new file mode 100644
-index 0000000..696e1ff
+index 0000000..df96c39
 --- /dev/null
 +++ b/tb/rast_tb_b.svh
-@@ -0,0 +1,709 @@
+@@ -0,0 +1,711 @@
 +  // REVISION B
 +  // Runs and checks of the B stepping, included in rast_tb. They need +revision=B, which also
 +  // switches the model to revision B for every other run.
@@ -442,7 +446,7 @@ index 0000000..696e1ff
 +  localparam int SWEEP_STOP_CYCLES = 200;  // clk_acq cycles after out_ready falls by which the sweep has surely stopped
 +  localparam int READY_LOG_CYCLES  = 8192;
 +  localparam int RESUME_LIMIT      = 40;   // clk_acq cycles from out_ready falling to records streaming
-+  localparam int REISSUE_LIMIT     = 12;   // clk_acq cycles from out_ready rising to the next hold
++  localparam int REISSUE_LIMIT     = 12;   // clk_acq cycles from out_ready rising to the next hold, one clk_disp cycle included
 +  localparam int HOLD_MIN_CYCLES   = 4;    // rec_ready low from issue + 1 to grant + 4
 +  localparam int HOLD_MAX_CYCLES   = 5;
 +  localparam int RACE_STEPS        = 8;
@@ -563,7 +567,7 @@ index 0000000..696e1ff
 +        values.push_back(status_seen);
 +      end
 +      waited++;
-+      if (waited > 200000) begin
++      if (waited > disp_cycles_in(150000)) begin
 +        fail($sformatf("%0d of %0d replies came", values.size(), count));
 +        finish_now();
 +      end
@@ -603,10 +607,11 @@ index 0000000..696e1ff
 +
 +  // A SWEEP_START meant for the middle of a sweep. Under revision B the record port is held while
 +  // the sweep issues, so the header is queued without waiting for it, and it is taken when the
-+  // display link stops the sweep.
++  // display link stops the sweep at the latest. It goes ahead of the queued records, since a
++  // REG_READ among them waits for FIFO room while the link is stopped, and the port with it.
 +  task automatic start_sweep_inside();
 +    if (model.revision == REVISION_B)
-+      queue_sweep();
++      beat_queue.insert(beat_offered ? 1 : 0, beat_of(1'b1, header_sweep_start()));
 +    else
 +      start_sweep();
 +  endtask
@@ -880,6 +885,7 @@ index 0000000..696e1ff
 +        break;
 +      end
 +    end
++    $display("hold term: rec_ready low again %0d cycles after out_ready rose", waited);
 +    wait_idle();
 +
 +    // records taken during the sweep are cleared, so that no counter nears 255 later
@@ -1047,12 +1053,12 @@ index 0000000..696e1ff
 +    queue_record(200, 100, SHAPE_BAND, 50, 57);
 +    wait_acq(20);
 +    disp_reset_assert();
-+    #(SYNC_MARGIN_NS + 40.0);
++    #(real'(SYNC_MARGIN_CYCLES + 4) * acq_period);
 +    taken_before = beats_taken;
 +    wait_acq(10);
 +    if (beats_taken - taken_before < 5)
 +      fail($sformatf("records stalled after rst_disp_n stopped a sweep: %0d beats in 10 cycles", beats_taken - taken_before));
-+    #(RESET_MIN_NS - SYNC_MARGIN_NS - 140.0);
++    #(RESET_MIN_NS - ($realtime - disp_fall_ns));
 +    disp_reset_release();
 +    wait_idle();
 +    expect_saturated(queue_status(), 1'b1, "STATUS after rst_disp_n cut a sweep past a word at 255");

@@ -22,21 +22,59 @@ package rast_model_pkg;
   // TIMING FIGURES
   localparam int SWEEP_WORD_CYCLES   = 2;     // clk_acq cycles between the raster words of a sweep
 
-  // Edges are counted from a reset's release, the first edge after it being edge 1, at the nominal
-  // clocks
-  localparam int ACQ_READY_EDGE      = 1027;  // rec_ready after rst_acq_n, raster clear included
-  localparam int ACQ_REPLY_EDGE_MIN  = 779;   // out_valid for a REG_READ offered at once, clk_disp
-  localparam int ACQ_REPLY_EDGE_MAX  = 781;
-  localparam int DISP_READY_EDGE_MIN = 5;     // rec_ready behind a REG_READ held by rst_disp_n, clk_acq
-  localparam int DISP_READY_EDGE_MAX = 7;
-  localparam int DISP_REPLY_EDGE_MIN = 12;    // out_valid for its reply, clk_disp
-  localparam int DISP_REPLY_EDGE_MAX = 12;
+  // Edges are counted from a reset's release, the first edge after it being edge 1. A figure that
+  // crosses to the other clock is a range in both periods, worked out in whole picoseconds so that
+  // an exact ratio is not rounded the wrong way.
+  localparam int ACQ_READY_EDGE = 1027;  // rec_ready after rst_acq_n, raster clear included
+
+  function automatic int ratio_floor(longint numerator, longint denominator);
+    return int'(numerator / denominator);
+  endfunction
+
+  function automatic int ratio_ceil(longint numerator, longint denominator);
+    return int'((numerator + denominator - 1) / denominator);
+  endfunction
+
+  // out_valid for a REG_READ offered from the first cycle after rst_acq_n, clk_disp edge
+  function automatic int acq_reply_edge_min(longint acq_ps, longint disp_ps);
+    return ratio_floor(1034 * acq_ps, disp_ps) + 4;
+  endfunction
+
+  function automatic int acq_reply_edge_max(longint acq_ps, longint disp_ps);
+    return ratio_ceil(1035 * acq_ps, disp_ps) + 4;
+  endfunction
+
+  // rec_ready behind a REG_READ held by rst_disp_n, clk_acq edge
+  function automatic int disp_ready_edge_min(longint acq_ps, longint disp_ps);
+    return ratio_floor(disp_ps, acq_ps) + 4;
+  endfunction
+
+  function automatic int disp_ready_edge_max(longint acq_ps, longint disp_ps);
+    return ratio_ceil(2 * disp_ps, acq_ps) + 4;
+  endfunction
+
+  // out_valid for that REG_READ's reply, clk_disp edge
+  function automatic int disp_reply_edge_min(longint acq_ps, longint disp_ps);
+    return ratio_floor(8 * acq_ps, disp_ps) + 6;
+  endfunction
+
+  function automatic int disp_reply_edge_max(longint acq_ps, longint disp_ps);
+    return ratio_floor(9 * acq_ps, disp_ps) + 6;
+  endfunction
 
   // Full-height records at N = 16 from an idle block
   localparam int TALL_BURST_COLUMNS  = 10;    // taken with the expander's holds alone
   localparam int TALL_BURST_STALLS   = 6;
   localparam int TALL_LONG_COLUMNS   = 12;    // also waits on credits
   localparam int TALL_LONG_HOLDS     = 9;
+
+  // Record port pace while the banks' credits last: cycles with rec_ready low a column of more than
+  // eight row groups, with the expander's holds four cycles apart and then five or more
+  localparam int EXPANDER_NEAR_RATIO  = 24;
+  localparam int EXPANDER_NEAR_HOLDS  = 1;
+  localparam int EXPANDER_FAR_RATIO   = 32;
+  localparam int EXPANDER_FAR_HOLDS   = 2;
+  localparam int EXPANDER_END_COLUMNS = 2;     // last columns whose hold comes after the record's last beat
 
   // sticky status bit states
   localparam int STICKY_CLEAR   = 0;

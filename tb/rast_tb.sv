@@ -1,16 +1,19 @@
+`timescale 1ns/1ps
+
 module rast_tb;
 
   import rast_model_pkg::*;
 
   // SETTINGS
   localparam real RESET_MIN_NS      = 320.0;  // the specification's minimum for either reset
-  localparam real SYNC_MARGIN_NS    = 60.0;   // a header this close after rst_disp_n falls may still pass
+  localparam int  SYNC_MARGIN_CYCLES = 6;     // clk_acq cycles after rst_disp_n falls in which a header may still pass
   localparam int  CLEAR_CYCLES      = 1024;
   localparam int  READY_LIMIT       = 4096;
   localparam int  LOSS_LIMIT        = 32;     // words a display reset may clear and drop
   localparam int  TAIL_WORDS        = 48;     // words the display side may still send after rst_acq_n
   localparam int  HELD_EXTRA_BEATS  = 2;      // beats the skid buffer may take behind a held header
   localparam int  ERROR_LIMIT_DEFAULT = 20;
+  localparam int  PHASE_STEPS       = 40;     // trials that step a reset across the common period of the clocks
 
   localparam int SHAPE_BAND   = 0;
   localparam int SHAPE_RANDOM = 1;
@@ -22,8 +25,14 @@ module rast_tb;
 
   string test_name = "workload";
   int unsigned seed = 1;
-  real acq_period = 10.0;
+  real acq_period_asked = 10.0;
+  real disp_period_asked = 13.333;
+  longint acq_period_ps = 10000;
+  longint disp_period_ps = 13333;
+  real acq_period = 10.0;               // ns, from acq_period_ps
   real disp_period = 13.333;
+  longint common_period_ps = 40000;
+  bit periods_set = 0;
   bit trace = 0;
   int error_limit = ERROR_LIMIT_DEFAULT;
 
@@ -110,6 +119,7 @@ module rast_tb;
   } beat_t;
 
   int     errors = 0;
+  real    watchdog_ns = 0.0;
   longint acq_cycle = 0;
   longint disp_cycle = 0;
   bit     armed = 0;
@@ -189,8 +199,8 @@ module rast_tb;
 
   // REPORTING
   function automatic void finish_now();
-    $display("summary: test %s seed %0d, %0d beats, %0d raster words, %0d frames, %0d cut by rst_acq_n, %0d aborted by rst_disp_n, %0d end markers, %0d replies (%0d lost to resets)",
-             test_name, seed, beats_taken, words_taken, frames_done, tails_cut, frames_aborted, markers_taken, replies_taken, replies_lost);
+    $display("summary: test %s seed %0d, %0d beats, %0d raster words, %0d frames, %0d cut by rst_acq_n, %0d aborted by rst_disp_n, %0d end markers, %0d replies (%0d lost to resets), ended at %.0f ns of a %.0f ns watchdog",
+             test_name, seed, beats_taken, words_taken, frames_done, tails_cut, frames_aborted, markers_taken, replies_taken, replies_lost, $realtime, watchdog_ns);
     $display("sweep rate: %0d sweeps timed, the last one %.3f ns (%0d clk_disp cycles) from its first word to its last",
              sweeps_timed, sweep_elapsed_ns, sweep_cycles_seen);
     if (errors == 0) begin
@@ -227,21 +237,92 @@ module rast_tb;
   endfunction
 
   // CLOCKS
+  // Each period is a whole number of picoseconds. The high phase is half of it rounded down and the
+  // low phase the rest, so that the rising edges are exactly one period apart at 1 ps resolution.
+  function automatic void set_periods();
+    if (!$value$plusargs("period_ns=%f", acq_period_asked))
+      acq_period_asked = 10.0;
+    if (!$value$plusargs("disp_period_ns=%f", disp_period_asked))
+      disp_period_asked = 13.333;
+    acq_period_ps = longint'(acq_period_asked * 1000.0);
+    disp_period_ps = longint'(disp_period_asked * 1000.0);
+    acq_period = real'(acq_period_ps) / 1000.0;
+    disp_period = real'(disp_period_ps) / 1000.0;
+    common_period_ps = common_period();
+    periods_set = 1;
+  endfunction
+
+  // The shortest run of whole clk_acq periods, up to 40, that holds a whole number of clk_disp
+  // periods within 2 ps, so that the edges of both clocks repeat after it. Without one, four
+  // clk_acq periods, which still hold more than two clk_disp periods over the specified range.
+  function automatic longint common_period();
+    longint span;
+    longint rest;
+    for (int cycles = 1; cycles <= 40; cycles++) begin
+      span = longint'(cycles) * acq_period_ps;
+      rest = span % disp_period_ps;
+      if (rest <= 2 || disp_period_ps - rest <= 2)
+        return span;
+    end
+    return 4 * acq_period_ps;
+  endfunction
+
+  // Delay of a trial's reset from its reference edge, in even steps over the common period (1 ns
+  // apart at the nominal clocks)
+  function automatic real phase_offset(int step);
+    return real'(step % PHASE_STEPS) * real'(common_period_ps) / real'(PHASE_STEPS) / 1000.0 + 0.25;
+  endfunction
+
+  // clk_disp cycles within a run of clk_acq cycles, rounded down
+  function automatic int disp_cycles_in(int acq_cycles);
+    return int'(longint'(acq_cycles) * acq_period_ps / disp_period_ps);
+  endfunction
+
   initial begin
-    if (!$value$plusargs("period_ns=%f", acq_period))
-      acq_period = 10.0;
+    wait (periods_set);
     forever begin
-      #(acq_period / 2.0);
-      clk_acq = ~clk_acq;
+      #(real'(acq_period_ps - acq_period_ps / 2) / 1000.0);
+      clk_acq = 1'b1;
+      #(real'(acq_period_ps / 2) / 1000.0);
+      clk_acq = 1'b0;
     end
   end
 
   initial begin
+    wait (periods_set);
     #(1.7);
     forever begin
-      #(disp_period / 2.0);
-      clk_disp = ~clk_disp;
+      #(real'(disp_period_ps - disp_period_ps / 2) / 1000.0);
+      clk_disp = 1'b1;
+      #(real'(disp_period_ps / 2) / 1000.0);
+      clk_disp = 1'b0;
     end
+  end
+
+  // The simulator rounds every delay to its time step, so the periods are measured as they run
+  function automatic void check_period(string name, realtime first, realtime second, real asked);
+    real error_ps;
+    error_ps = (second - first - asked) * 1000.0;
+    if (error_ps > 0.5 || error_ps < -0.5)
+      fail($sformatf("bench: %s runs at %.4f ns between rising edges, not at the %.4f ns asked for", name, second - first, asked));
+  endfunction
+
+  initial begin
+    realtime first;
+    wait (periods_set);
+    @(posedge clk_acq);
+    first = $realtime;
+    @(posedge clk_acq);
+    check_period("clk_acq", first, $realtime, acq_period_asked);
+  end
+
+  initial begin
+    realtime first;
+    wait (periods_set);
+    @(posedge clk_disp);
+    first = $realtime;
+    @(posedge clk_disp);
+    check_period("clk_disp", first, $realtime, disp_period_asked);
   end
 
   // RECORD PORT
@@ -313,29 +394,34 @@ module rast_tb;
   end
 
   // ACCEPTED BEATS
+  // SWEEP_ACTIVE is judged only far from the ends of a sweep, in clk_acq cycles, the readout's clock
   function automatic void status_context();
     real now;
     bit deep;
     now = $realtime;
-    deep = sweep_open && now - sweep_start_ns >= 2000.0 && frame_words + 256 < WORDS &&
-           rst_disp_n === 1'b1 && now - disp_rise_ns >= 2000.0;
+    deep = sweep_open && now - sweep_start_ns >= 200.0 * acq_period && frame_words + 256 < WORDS &&
+           rst_disp_n === 1'b1 && now - disp_rise_ns >= 200.0 * acq_period;
     model.active_known = 0;
     model.active_value = 0;
     if (deep) begin
       model.active_known = 1;
       model.active_value = 1;
     end else if (!sweep_open && !tail_open && !race_pending && rst_disp_n === 1'b1 &&
-                 now - last_sweep_close_ns >= 400.0 && now - disp_rise_ns >= 400.0) begin
+                 now - last_sweep_close_ns >= 40.0 * acq_period && now - disp_rise_ns >= 40.0 * acq_period) begin
       model.active_known = 1;
     end
   endfunction
 
+  function automatic real sync_margin_ns();
+    return real'(SYNC_MARGIN_CYCLES) * acq_period;
+  endfunction
+
   function automatic bit display_held();
-    return rst_disp_n === 1'b0 && $realtime - disp_fall_ns >= SYNC_MARGIN_NS;
+    return rst_disp_n === 1'b0 && $realtime - disp_fall_ns >= sync_margin_ns();
   endfunction
 
   function automatic bit display_racing();
-    return rst_disp_n === 1'b0 && $realtime - disp_fall_ns < SYNC_MARGIN_NS;
+    return rst_disp_n === 1'b0 && $realtime - disp_fall_ns < sync_margin_ns();
   endfunction
 
   function automatic void accept_beat(beat_t beat);
@@ -398,7 +484,7 @@ module rast_tb;
 
   function automatic void sweep_requested();
     bit deep;
-    deep = sweep_open && $realtime - sweep_start_ns >= 1000.0 && frame_words + 256 < WORDS;
+    deep = sweep_open && $realtime - sweep_start_ns >= 100.0 * acq_period && frame_words + 256 < WORDS;
     if (race_armed) begin
       race_armed = 0;
       race_pending = 1;
@@ -663,7 +749,7 @@ module rast_tb;
     if (rst_acq_n === 1'b1) begin
       waiting = 0;
       foreach (reply_queue[i])
-        if (!reply_queue[i].optional && $realtime - real'(reply_queue[i].accepted_ns) >= 500.0)
+        if (!reply_queue[i].optional && $realtime - real'(reply_queue[i].accepted_ns) >= 50.0 * acq_period)
           waiting++;
       if (sweep_open) begin
         deep = frame_words >= 1 && frame_words + 64 < WORDS;
@@ -735,26 +821,27 @@ module rast_tb;
     end
   endtask
 
-  task automatic wait_words(int count, int limit = 100000);
+  // Limits of the waits for words and replies are in clk_acq cycles, since the sweep paces them
+  task automatic wait_words(int count, int limit = 150000);
     int waited;
     waited = 0;
     while (sweep_open && frame_words < count) begin
       @(posedge clk_disp);
       waited++;
-      if (waited > limit) begin
+      if (waited > disp_cycles_in(limit)) begin
         fail($sformatf("sweep stopped at word %0d", frame_words));
         finish_now();
       end
     end
   endtask
 
-  task automatic wait_sweep(int limit = 400000);
+  task automatic wait_sweep(int limit = 500000);
     int waited;
     waited = 0;
     while (sweep_open) begin
       @(posedge clk_disp);
       waited++;
-      if (waited > limit) begin
+      if (waited > disp_cycles_in(limit)) begin
         fail($sformatf("sweep stopped at word %0d", frame_words));
         finish_now();
       end
@@ -770,13 +857,13 @@ module rast_tb;
     return due;
   endfunction
 
-  task automatic wait_replies(int limit = 100000);
+  task automatic wait_replies(int limit = 150000);
     int waited;
     waited = 0;
     while (replies_due() > 0) begin
       @(posedge clk_disp);
       waited++;
-      if (waited > limit) begin
+      if (waited > disp_cycles_in(limit)) begin
         fail($sformatf("%0d replies never came, first tag %02h", replies_due(), reply_queue[0].tag));
         finish_now();
       end
@@ -1020,7 +1107,8 @@ module rast_tb;
   // RESET SEQUENCES
   // The resets fall after time 0, so that flip-flops with an asynchronous reset see an edge. From
   // a random start state a flip-flop whose reset net does not change may only clear at its first
-  // clock edge, so outputs are judged from a few cycles into the first reset.
+  // clock edge, so outputs are judged from ten clk_acq cycles into the first reset, which is five
+  // or more clk_disp cycles over the specified range.
   task automatic power_on();
     #(1.0);
     rst_acq_n = 1'b0;
@@ -1029,7 +1117,7 @@ module rast_tb;
     disp_fall_ns = $realtime;
     acq_clearing = 1;
     clear_wait = 0;
-    #(100.0);
+    #(10.0 * acq_period);
     armed = 1;
     #(RESET_MIN_NS - 20.0);
     rst_disp_n = 1'b1;
@@ -1393,7 +1481,7 @@ module rast_tb;
   task automatic acq_cut(int step, bit both);
     int words;
     int kind;
-    int gap;
+    real gap;
     bit acq_first;
     real stagger;
 
@@ -1416,20 +1504,21 @@ module rast_tb;
     end
     set_ready_for_cut(step % 3);
 
-    // step the assertion across the 40 ns in which both clocks' edges repeat
-    #(real'(step % 40) + 0.25);
+    // step the assertion across the common period of the clocks, in which their edges repeat
+    #(phase_offset(step));
     kind = step % 4;
     if (both) begin
-      gap = stim_rng.range(0, 3) * 7;
+      // the two resets up to 2.1 clk_acq cycles apart
+      gap = real'(stim_rng.range(0, 3)) * 0.7 * acq_period;
       acq_first = stim_rng.chance(50);
-      stagger = real'(stim_rng.range(0, 3) * 7);
+      stagger = real'(stim_rng.range(0, 3)) * 0.7 * acq_period;
       if (acq_first) begin
         acq_reset_assert();
-        #(real'(gap));
+        #(gap);
         disp_reset_assert();
       end else begin
         disp_reset_assert();
-        #(real'(gap));
+        #(gap);
         acq_reset_assert();
       end
       #(RESET_MIN_NS);
@@ -1450,7 +1539,9 @@ module rast_tb;
       acq_reset_release();
     end
 
-    #(400.0);
+    // out_ready stays low for 30 clk_disp cycles after the release, so that a beat offered before
+    // the cut is held across it
+    wait_disp(30);
     if (ready_mode == READY_LOW)
       ready_mode = READY_HIGH;
     wait_ready();
@@ -1524,7 +1615,7 @@ module rast_tb;
     queue_record(0, 200, SHAPE_BAND, 50, 57);
     wait_acq(100);
     disp_reset_assert();
-    #(SYNC_MARGIN_NS + 40.0);
+    #(real'(SYNC_MARGIN_CYCLES + 4) * acq_period);
     begin
       longint taken_before;
       taken_before = beats_taken;
@@ -1544,7 +1635,7 @@ module rast_tb;
 
     // SWEEP_START held during the reset, with reads behind it
     disp_reset_assert();
-    #(SYNC_MARGIN_NS + 20.0);
+    #(real'(SYNC_MARGIN_CYCLES + 2) * acq_period);
     queue_sweep();
     queue_read(ADDR_RATIO);
     queue_read(ADDR_REVISION);
@@ -1568,12 +1659,12 @@ module rast_tb;
       start_sweep();
       words = stim_rng.range(1, 300);
       wait_words(words);
-      #(real'(step % 40) + 0.25);
+      #(phase_offset(step));
       disp_reset_assert();
       if (step % 2 == 0) begin
-        #(SYNC_MARGIN_NS + 10.0);
+        #(real'(SYNC_MARGIN_CYCLES + 1) * acq_period);
         queue_read(ADDR_REVISION);
-        #(RESET_MIN_NS - SYNC_MARGIN_NS - 10.0);
+        #(RESET_MIN_NS - real'(SYNC_MARGIN_CYCLES + 1) * acq_period);
       end else begin
         #(RESET_MIN_NS);
       end
@@ -1608,15 +1699,17 @@ module rast_tb;
     queue_sweep();
     wait_idle();
 
-    // SWEEP_START taken from one edge before to four edges after the fall
+    // SWEEP_START taken from one edge before to four edges after the fall, which lies 0.025, 0.365
+    // or 0.705 clk_acq periods after an edge
     for (int trial = 0; trial < 18; trial++)
-      disp_race_trial(trial % 6 - 1, 0.25 + real'(trial / 6) * 3.4);
+      disp_race_trial(trial % 6 - 1, 0.025 + real'(trial / 6) * 0.34);
 
     disp_release_trials();
   endtask
 
   // The SWEEP_START is taken at clk_acq edge `take_edge` counted from the fall of rst_disp_n: 1 is the
-  // first edge after the fall, 0 the last one before it. The fall lies `offset` ns after an edge.
+  // first edge after the fall, 0 the last one before it. The fall lies `offset` clk_acq periods
+  // after an edge.
   // One taken after the fall must be held. One taken before it starts a sweep that the flush stops
   // before any word is sent, so a new SWEEP_START shows what it cleared: a run of words from word 0
   // that read zero.
@@ -1649,7 +1742,7 @@ module rast_tb;
     beat = beat_of(1'b1, header_sweep_start());
     beat.idle_before = 6;
     beat_queue.push_back(beat);
-    #(acq_period * real'(7 - take_edge) + offset);
+    #(acq_period * (real'(7 - take_edge) + offset));
     disp_reset_assert();
     fall_ns = $realtime;
     #(RESET_MIN_NS);
@@ -1663,14 +1756,15 @@ module rast_tb;
     if (taken_edge != take_edge)
       fail($sformatf("bench: SWEEP_START taken at edge %0d of the fall, not %0d", taken_edge, take_edge));
 
-    #(100.0);
+    #(10.0 * acq_period);
     model.aborted_state = STICKY_UNKNOWN;
     model.flushed_state = STICKY_UNKNOWN;
     queue_read(ADDR_STATUS);
     wait_beats();
     wait_replies();
     waited = 0;
-    while (race_pending && waited < 300) begin
+    // the first word of a held sweep comes within 400 clk_acq cycles
+    while (race_pending && waited < disp_cycles_in(400)) begin
       @(posedge clk_disp);
       waited++;
     end
@@ -1693,7 +1787,7 @@ module rast_tb;
       for (int lane = 0; lane < LANES; lane++)
         hits_lost += int'(probe_expected[w][8*lane +: 8]);
     $display("disp_reset trial: SWEEP_START at edge %2d (taken %6.2f ns from the fall, fall %4.2f ns after an edge): %s, %0d words (%0d hits) cleared and lost, STATUS %08h",
-             take_edge, race_take_ns - fall_ns, offset, held ? "held, swept after the release" : "acted, stopped by the flush",
+             take_edge, race_take_ns - fall_ns, offset * acq_period, held ? "held, swept after the release" : "acted, stopped by the flush",
              probe_cleared, hits_lost, status_seen);
 
     // outcome against the specification
@@ -1753,41 +1847,14 @@ module rast_tb;
     end while (rec_ready !== 1'b1 && edges < READY_LIMIT);
   endtask
 
+  // The reply after rst_acq_n waits for the raster clear, READY_LIMIT clk_acq cycles at most
   task automatic edges_to_valid(output int edges);
     edges = 0;
     do begin
       @(posedge clk_disp);
       edges++;
       #(0.1);
-    end while (out_valid !== 1'b1 && edges < READY_LIMIT);
-  endtask
-
-  // After rst_disp_n, the held REG_READ's reply is written into the FIFO eight clk_acq edges after the
-  // first clk_acq edge that follows the display domain's release (clk_disp edge 2), and the write
-  // pointer is sampled by clk_disp edge 8 unless the write lands after it. Where the write falls
-  // less than a sampling window before edge 8, a zero-delay simulation already takes it there and
-  // the reply shows one edge early; silicon may do either. The bench's clk_disp runs at 13.34 ns
-  // (its time step is 10 ps), so such a trial can occur. This tells the trial whether the write
-  // fell in that window.
-  localparam real SAMPLING_WINDOW_NS = 0.05;
-
-  task automatic reply_write_window(output bit close);
-    realtime disp_edge_2;
-    realtime acq_edge;
-    realtime disp_edge_8;
-    realtime write_time;
-    repeat (2) @(posedge clk_disp);
-    disp_edge_2 = $realtime;
-    @(posedge clk_acq);
-    acq_edge = $realtime;
-    if (acq_edge == disp_edge_2) begin
-      @(posedge clk_acq);
-      acq_edge = $realtime;
-    end
-    write_time = acq_edge + 8.0 * acq_period;
-    repeat (6) @(posedge clk_disp);
-    disp_edge_8 = $realtime;
-    close = (write_time <= disp_edge_8) && (disp_edge_8 - write_time < SAMPLING_WINDOW_NS);
+    end while (out_valid !== 1'b1 && edges < disp_cycles_in(READY_LIMIT));
   endtask
 
   function automatic void check_edge(string what, int edge_seen, int low, int high);
@@ -1796,15 +1863,19 @@ module rast_tb;
   endfunction
 
   // A REG_READ offered from the first cycle after rst_acq_n (with rst_disp_n too when both is set),
-  // released at 40 phases 1 ns apart against clk_disp
+  // released at PHASE_STEPS points of the common period after a clk_disp edge
   task automatic acq_release_trials(bit both);
     int ready_edge;
     int valid_edge;
     int valid_min;
     int valid_max;
+    int window_min;
+    int window_max;
+    window_min = acq_reply_edge_min(acq_period_ps, disp_period_ps);
+    window_max = acq_reply_edge_max(acq_period_ps, disp_period_ps);
     valid_min = READY_LIMIT;
     valid_max = 0;
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < PHASE_STEPS; step++) begin
       wait_idle();
       ready_mode = READY_HIGH;
       acq_reset_assert();
@@ -1813,7 +1884,7 @@ module rast_tb;
       #(RESET_MIN_NS);
       queue_read(ADDR_REVISION);
       @(posedge clk_disp);
-      #(real'(step) + 0.25);
+      #(phase_offset(step));
       if (both)
         disp_reset_release();
       acq_reset_release();
@@ -1822,18 +1893,19 @@ module rast_tb;
         edges_to_valid(valid_edge);
       join
       check_edge("rec_ready", ready_edge, ACQ_READY_EDGE, ACQ_READY_EDGE);
-      check_edge("out_valid for the first REG_READ's reply", valid_edge, ACQ_REPLY_EDGE_MIN, ACQ_REPLY_EDGE_MAX);
+      check_edge("out_valid for the first REG_READ's reply", valid_edge, window_min, window_max);
       if (valid_edge < valid_min)
         valid_min = valid_edge;
       if (valid_edge > valid_max)
         valid_max = valid_edge;
     end
     wait_idle();
-    $display("release of %0s: rec_ready at clk_acq edge %0d, the reply's out_valid at clk_disp edges %0d to %0d",
-             both ? "both resets" : "rst_acq_n", ready_edge, valid_min, valid_max);
+    $display("release of %0s: rec_ready at clk_acq edge %0d (exactly %0d), the reply's out_valid at clk_disp edges %0d to %0d (window %0d to %0d)",
+             both ? "both resets" : "rst_acq_n", ready_edge, ACQ_READY_EDGE, valid_min, valid_max, window_min, window_max);
   endtask
 
-  // A REG_READ held by rst_disp_n, released at 40 phases 1 ns apart against clk_disp
+  // A REG_READ held by rst_disp_n, released at PHASE_STEPS points of the common period after a
+  // clk_disp edge
   task automatic disp_release_trials();
     int ready_edge;
     int valid_edge;
@@ -1841,36 +1913,37 @@ module rast_tb;
     int ready_max;
     int valid_min;
     int valid_max;
-    bit close;
-    int close_trials;
-    close_trials = 0;
+    int ready_window_min;
+    int ready_window_max;
+    int valid_window_min;
+    int valid_window_max;
+    ready_window_min = disp_ready_edge_min(acq_period_ps, disp_period_ps);
+    ready_window_max = disp_ready_edge_max(acq_period_ps, disp_period_ps);
+    valid_window_min = disp_reply_edge_min(acq_period_ps, disp_period_ps);
+    valid_window_max = disp_reply_edge_max(acq_period_ps, disp_period_ps);
     ready_min = READY_LIMIT;
     ready_max = 0;
     valid_min = READY_LIMIT;
     valid_max = 0;
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < PHASE_STEPS; step++) begin
       wait_idle();
       ready_mode = READY_HIGH;
       disp_reset_assert();
-      #(SYNC_MARGIN_NS + 20.0);
+      #(real'(SYNC_MARGIN_CYCLES + 2) * acq_period);
       queue_read(ADDR_REVISION);
       wait_beats();
       #(RESET_MIN_NS);
       if (rec_ready !== 1'b0)
         fail("bench: rec_ready is high behind the REG_READ held by rst_disp_n");
       @(posedge clk_disp);
-      #(real'(step) + 0.25);
+      #(phase_offset(step));
       disp_reset_release();
       fork
         edges_to_ready(ready_edge);
         edges_to_valid(valid_edge);
-        reply_write_window(close);
       join
-      check_edge("rec_ready behind the held REG_READ", ready_edge, DISP_READY_EDGE_MIN, DISP_READY_EDGE_MAX);
-      if (close)
-        close_trials++;
-      check_edge("out_valid for the held REG_READ's reply", valid_edge, DISP_REPLY_EDGE_MIN - (close ? 1 : 0),
-                 DISP_REPLY_EDGE_MAX);
+      check_edge("rec_ready behind the held REG_READ", ready_edge, ready_window_min, ready_window_max);
+      check_edge("out_valid for the held REG_READ's reply", valid_edge, valid_window_min, valid_window_max);
       if (ready_edge < ready_min)
         ready_min = ready_edge;
       if (ready_edge > ready_max)
@@ -1881,8 +1954,8 @@ module rast_tb;
         valid_max = valid_edge;
     end
     wait_idle();
-    $display("release of rst_disp_n: rec_ready at clk_acq edges %0d to %0d, the held reply's out_valid at clk_disp edges %0d to %0d (%0d of 40 trials with the write inside the sampling window)",
-             ready_min, ready_max, valid_min, valid_max, close_trials);
+    $display("release of rst_disp_n: rec_ready at clk_acq edges %0d to %0d (window %0d to %0d), the held reply's out_valid at clk_disp edges %0d to %0d (window %0d to %0d)",
+             ready_min, ready_max, ready_window_min, ready_window_max, valid_min, valid_max, valid_window_min, valid_window_max);
   endtask
 
   // MODEL-CHECKING COUNTEREXAMPLES
@@ -1963,6 +2036,53 @@ module rast_tb;
       fail($sformatf("bench: %s held the record port for only %0d cycles", label, stall_cycles - stalls_before));
   endtask
 
+  // EXPANDER PACE
+  // A span of more than eight row groups takes the expander a second cycle, in which the front end
+  // holds. rec_ready is a flop and falls behind the hold for two cycles, one of them while the skid
+  // buffer drains. With holds four cycles apart (N = 24) the next hold falls in that cycle and a
+  // column costs one cycle, and from five cycles apart (N = 32) it costs two. Two words per bank in
+  // four or more cycles stay within a bank's one word in two, so the credits last.
+  task automatic expander_record(string label, int ratio_n, int shape, int span_min, int span_max, output longint stalls);
+    longint stalls_before;
+    longint cycles_before;
+    queue_ratio(ratio_n);
+    wait_idle();
+    wait_acq(40);
+    stalls_before = stall_cycles;
+    cycles_before = sustained_cycles;
+    make_record(0, COLUMNS, shape, span_min, span_max);
+    record_beats[0].window_open = 1;
+    record_beats[record_beats.size() - 1].window_close = 1;
+    queue_record_beats();
+    wait_beats();
+    stalls = stall_cycles - stalls_before;
+    $display("expander pace, %s at N = %0d: %0d cycles, %0d columns, %0d stalled cycles", label, ratio_n,
+             sustained_cycles - cycles_before, sustained_columns, stalls);
+  endtask
+
+  task automatic expander_tall(int ratio_n, int holds);
+    longint stalls;
+    longint most;
+    longint least;
+    expander_record("full height", ratio_n, SHAPE_FULL, ROWS, ROWS, stalls);
+    most = longint'(COLUMNS * holds);
+    least = most - longint'(EXPANDER_END_COLUMNS * holds);
+    if (stalls > most || stalls < least)
+      fail($sformatf("%0d full-height columns at N = %0d with credits to spare: rec_ready low in %0d cycles, not %0d to %0d",
+                     COLUMNS, ratio_n, stalls, least, most));
+  endtask
+
+  task automatic expander_pace();
+    longint stalls;
+    expander_tall(EXPANDER_NEAR_RATIO, EXPANDER_NEAR_HOLDS);
+    expander_tall(EXPANDER_FAR_RATIO, EXPANDER_FAR_HOLDS);
+    expander_record("spans of 50 to 57 rows", EXPANDER_FAR_RATIO, SHAPE_BAND, 50, 57, stalls);
+    if (stalls != 0)
+      fail($sformatf("%0d columns of at most eight row groups at N = %0d: rec_ready low in %0d cycles", COLUMNS,
+                     EXPANDER_FAR_RATIO, stalls));
+    queue_ratio(16);
+  endtask
+
   // One-column record with every sample in rows low to high, both of them reached
   function automatic void queue_band_column(int column, int low, int high);
     bit [63:0] data;
@@ -1994,6 +2114,7 @@ module rast_tb;
     tall_phase("100 to 128 rows at N = 17", SHAPE_BAND, 100);
     queue_ratio(16);
     tall_phase("58 to 128 rows at N = 16", SHAPE_BAND, 58);
+    expander_pace();
     queue_sweep();
     wait_idle();
 
@@ -2011,7 +2132,7 @@ module rast_tb;
     end
     wait_beats(50000);
     start_sweep(50000);
-    wait_sweep(30000);
+    wait_sweep(40000);
     wait_idle();
 
     // while a sweep takes the bank ports
@@ -2188,7 +2309,7 @@ module rast_tb;
             start_sweep();
             wait_words(stim_rng.range(1, 2000));
           end
-          #(real'(stim_rng.range(0, 39)) + 0.25);
+          #(phase_offset(stim_rng.range(0, PHASE_STEPS - 1)));
           disp_reset_assert();
           #(RESET_MIN_NS + real'(stim_rng.range(0, 200)));
           disp_reset_release();
@@ -2213,9 +2334,18 @@ module rast_tb;
   endtask
 
   // MAIN
-  real watchdog_ns = 0.0;
+  // Watchdogs are set at the nominal clocks and scaled by the larger of the two periods' ratios to
+  // the nominal ones, so that a run at any periods in the specified range keeps its margin.
+  function automatic real watchdog_scale();
+    real acq_ratio;
+    real disp_ratio;
+    acq_ratio = acq_period / 10.0;
+    disp_ratio = disp_period / 13.333;
+    return (acq_ratio > disp_ratio) ? acq_ratio : disp_ratio;
+  endfunction
 
   initial begin
+    set_periods();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2233,14 +2363,15 @@ module rast_tb;
       "merge": watchdog_ns = 600_000.0;
       "sweep_stream": watchdog_ns = 2_000_000.0;
       "acq_reset": watchdog_ns = 2_000_000.0;
-      "disp_reset": watchdog_ns = 4_000_000.0;
+      "disp_reset": watchdog_ns = 5_000_000.0;
       "both_reset": watchdog_ns = 2_000_000.0;
-      "random": watchdog_ns = 3_000_000.0;
+      "random": watchdog_ns = 4_000_000.0;
       "murphi": watchdog_ns = 600_000.0;
       "tall_spans": watchdog_ns = 1_500_000.0;
       "short_stream": watchdog_ns = 600_000.0;
       default: watchdog_ns = 1000.0;
     endcase
+    watchdog_ns *= watchdog_scale();
     $display("test %s seed %0d clk_acq %.3f ns clk_disp %.3f ns", test_name, seed, acq_period, disp_period);
     case (test_name)
       "workload": test_workload();
