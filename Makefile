@@ -92,6 +92,7 @@ bench:
 	done
 
 -include eco/bench_b.mk
+-include scripts/bench_ratios.mk
 
 # RANDOM START
 # The reset runs again with the design instance started from random two-state values, once for each seed
@@ -120,11 +121,12 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --only $(CI_CHECKS) --out build/signoff-ci/$(TOP)
 	$(MAKE) $(ECO_BENCH_B)/patched build/eco/rtl_b/patched
 	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) --only $(CI_B_CHECKS) --out build/signoff-ci/$(TOP)_b
+	$(MAKE) bench-ratios bench-ratios-bad
 	$(MAKE) $(or $(FLOW_PLACED),$(SYNTH_NETLIST))
 	$(MAKE) eq EQ_NETLIST=$(or $(FLOW_PLACED_NETLIST),$(SYNTH_NETLIST))
 	$(MAKE) early EARLY_INPUT=$(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 	$(if $(CI_TARGETS),$(MAKE) $(CI_TARGETS))
-	@echo "ci: $(words sign-off sign-off-b flow eq early $(CI_TARGETS)) passed, 0 failed"
+	@echo "ci: $(words sign-off sign-off-b bench-ratios bench-ratios-bad flow eq early $(CI_TARGETS)) passed, 0 failed"
 
 # SIGN-OFF
 # Every level is rebuilt first: the base, both ECOs with their proofs, and revision B's synthesis and bench copy. The
@@ -153,4 +155,4 @@ signoff/$(TOP)_power.toml: $(FLOW_FINAL_DEF) scripts/power_sources.py
 	mv $@.new $@
 
 clean:
-	rm -rf build/synth build/eq build/bench build/signoff-early build/signoff-ci build/checks build/checks_b build/eco build/handoff_b $(FLOW_BUILD_DIRS)
+	rm -rf build/synth build/eq build/bench build/signoff-early build/signoff-ci build/checks build/checks_b build/bench_ratios build/bench_ratios_bad build/eco build/handoff_b $(FLOW_BUILD_DIRS)

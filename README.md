@@ -92,9 +92,10 @@ the `signoff` command, which is the project's sign-off. The IHP SG13G2 kit is re
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off command's lock, design, bench, mutant and coverage checks, its bench on revision B, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks |
+| `make ci` | The test command: the sign-off command's lock, design, bench, mutant and coverage checks, its bench on revision B, the clock-pair runs, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks |
 | `make bench`, `make bench-b` | The testbench's runs on the base, or on revision B's patched RTL and bench |
 | `make bench-random-start` | The reset runs from three random two-state starts |
+| `make bench-ratios`, `make bench-ratios-bad` | Every run of both revisions at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns, with a table of pass or fail; the `-bad` target runs the base runs on a copy whose display reset synchronizer has one stage more, and must fail |
 | `make check-floorplan`, `make check-scan`, `make check-reset-x`, `make clock-report`, `make check-xor`, `make check-antenna-gds` | The project's own checks, each with a `-bad` target that must fail |
 | `make synth` | Synthesis (`make synth DEPTH=N` for another coalescer depth) |
 | `make place`, `make gds` | The flow through placement, or to the routed GDS |
