@@ -177,13 +177,13 @@ index a0e1243..89dbebb 100644
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
 diff --git a/tb/README.rst b/tb/README.rst
-index 0c4fe3c..cccb547 100644
+index b88fb90..f9789f0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -298,3 +298,126 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+@@ -298,3 +298,129 @@ In gate-level simulation every run starts from random states. For the RTL, the r
  ``rast`` instance started from a random two-state value, for three seeds (``make
  bench-random-start``, described in ``tools/README.rst``). All nine runs passed on commit 7882757's
- RTL.
+ RTL, and again with the bench of commit 483e475.
 +
 +Revision B
 +----------
@@ -241,8 +241,11 @@ index 0c4fe3c..cccb547 100644
 +       cycles. When ``out_ready`` falls, ``rec_ready`` rises within 40 cycles and records then
 +       stream without a stalled cycle for 400 cycles. Twelve single beats taken from the stopped
 +       sweep each let one read-and-clear through, and each lowers ``rec_ready`` once for 4 or 5
-+       cycles (issue + 1 to grant + 4). When ``out_ready`` rises, ``rec_ready`` falls within 12
-+       cycles.
++       cycles (issue + 1 to grant + 4). Sixteen more, one for each row group, are taken while a
++       record of 57-row spans at N = 16, a quarter of the raster ahead of the sweep, keeps every
++       coalescer reading other words. The read-and-clear goes ahead of those reads, so each must
++       again lower ``rec_ready`` once for 4 or 5 cycles. When ``out_ready`` rises, ``rec_ready``
++       falls within 12 cycles.
 +   * - Replies
 +     - Replies with bytes at 255 (``RATIO`` at 0xFFFF, address and tag 0xFF) set nothing.
 +   * - Lanes and banks
@@ -434,10 +437,10 @@ index 0031356..6c2b17f 100644
      ready_mode = READY_HIGH;
 diff --git a/tb/rast_tb_b.svh b/tb/rast_tb_b.svh
 new file mode 100644
-index 0000000..df96c39
+index 0000000..5e2c8d3
 --- /dev/null
 +++ b/tb/rast_tb_b.svh
-@@ -0,0 +1,711 @@
+@@ -0,0 +1,741 @@
 +  // REVISION B
 +  // Runs and checks of the B stepping, included in rast_tb. They need +revision=B, which also
 +  // switches the model to revision B for every other run.
@@ -449,6 +452,8 @@ index 0000000..df96c39
 +  localparam int REISSUE_LIMIT     = 12;   // clk_acq cycles from out_ready rising to the next hold, one clk_disp cycle included
 +  localparam int HOLD_MIN_CYCLES   = 4;    // rec_ready low from issue + 1 to grant + 4
 +  localparam int HOLD_MAX_CYCLES   = 5;
++  localparam int BESIDE_POPS       = 16;   // one word for each row group, so each bank at both halves
++  localparam int BESIDE_COLUMNS    = 48;   // two beats a column, longer than the lead to the issue
 +  localparam int RACE_STEPS        = 8;
 +  localparam int COALESCER_DEPTH_PLAN = 7;
 +
@@ -809,6 +814,7 @@ index 0000000..df96c39
 +    int widths[$];
 +    int waited;
 +    int pops;
++    int column;
 +
 +    queue_ratio(16);
 +    queue_record(0, COLUMNS, SHAPE_BAND, 20, 57);
@@ -869,6 +875,33 @@ index 0000000..df96c39
 +      if (widths.size() != 1 || widths[0] < HOLD_MIN_CYCLES || widths[0] > HOLD_MAX_CYCLES)
 +        fail($sformatf("one word taken from a stopped sweep: rec_ready low for %s cycles, once for %0d or %0d expected",
 +                       widths_text(widths), HOLD_MIN_CYCLES, HOLD_MAX_CYCLES));
++    end
++
++    // single words beside records
++    // Spans of 57 rows at N = 16 give every bank a word of another column every two cycles, so
++    // its coalescer has a read in flight when the read-and-clear reaches the port. The
++    // read-and-clear still goes first, and the hold keeps its 4 or 5 cycles.
++    for (pops = 0; pops < BESIDE_POPS; pops++) begin
++      column = (frame_words / GROUPS + COLUMNS / 4) % COLUMNS;  // a quarter of the raster ahead
++      queue_record(column, BESIDE_COLUMNS, SHAPE_BAND, 57, 57);
++      wait_acq(17 + pops);
++      first = acq_cycle + 1;
++      @(posedge clk_disp);
++      #(1.0);
++      ready_mode = READY_HIGH;
++      @(posedge clk_disp);
++      #(1.0);
++      ready_mode = READY_LOW;
++      wait_acq(12);
++      if (beat_queue.size() == 0)
++        fail("bench: the records beside a single word ran out before its read-and-clear");
++      wait_acq(48);
++      ready_pulses(first, acq_cycle - 1, widths);
++      $display("hold term: one word taken beside records to column %0d on, rec_ready low for %s cycles", column, widths_text(widths));
++      if (widths.size() != 1 || widths[0] < HOLD_MIN_CYCLES || widths[0] > HOLD_MAX_CYCLES)
++        fail($sformatf("one word taken from a stopped sweep beside records to other columns: rec_ready low for %s cycles, once for %0d or %0d expected",
++                       widths_text(widths), HOLD_MIN_CYCLES, HOLD_MAX_CYCLES));
++      wait_beats();
 +    end
 +
 +    // the link takes words again and the sweep holds the ports

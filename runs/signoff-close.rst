@@ -88,8 +88,34 @@ exit 0::
     ANTENNA PASS: 0 markers in 31 rules (build/checks_b/antenna/antenna_strict.lyrdb)
 
 The ``--record`` pass wrote the same figures to ``runs/signoff.csv`` as the second run, so the
-file did not change. The ECO figures below and the clock report are also the same. The figures in
-this record and in the README hold for both runs.
+file did not change. The ECO figures below and the clock report are also the same.
+
+Fourth run: commit 84a4717
+--------------------------
+
+Two figures in the table of this record and in the README were not those of the sign-off
+command's report: the scan shift setup slack, given as
++30.20 ns where ``report.json`` reads +28.885 ns (the path-delay bound from ``rst_acq_n`` through
+the test-mode bypass to the coalescer flops' resets), and the fast setup slack, given as 4.650 ns
+where it reads 4.636 ns. The reports of the third run were gone, so we ran
+``make signoff SIGNOFF_FLAGS="-j 8"`` once more in a fresh clone of commit 84a4717 with an empty
+``build/``. The commits after 65ce2a1 change only documents, records and the picture, so the layout
+is the same. It took 111 minutes beside other runs and ended with no error::
+
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+    check_floorplan: 9 passed, 0 failed
+    SCAN PASS: 8 chains, lengths 1276 1276 1277 1276 1277 1276 1277 105, 9040 flops   (base and B)
+    XCHECK PASS: test both / acq / disp      (RTL, base netlist, B netlist with +revision=b0)
+    XOR: CLEAN below Metal1 on 5 front-end layers (Activ.drawing GatPoly.drawing Cont.drawing
+      pSD.drawing NWell.drawing) and 5 other layers
+    ANTENNA PASS: 0 markers in 31 rules   (kit deck and stricter copy, base and B)
+    ECO: cells added 0, removed 0, resized 0, moved 0, nets rerouted 90    (stall term)
+    ECO: cells added 0, removed 0, resized 0, moved 0, nets rerouted 133   (flag, alone and after the stall)
+
+This time ``record`` was compared rather than written, and every figure lay within 2% of
+``runs/signoff.csv`` (21 of 21 on each revision). The table below and the README now take every
+sign-off figure from this run's ``report.json``.
 
 Figures
 -------
@@ -101,14 +127,17 @@ Figures
      - Base
      - Revision B
    * - Setup slack, func, slow / typical / fast
-     - 2.306 / 4.069 / 4.650 ns
-     - 2.307 ns at slow
+     - 2.306 / 4.069 / 4.636 ns
+     - 2.307 / 4.068 / 4.639 ns
    * - Hold slack, func, slow / typical / fast
      - 0.234 / 0.132 / 0.064 ns
      - 0.234 / 0.132 / 0.064 ns
-   * - Setup and hold slack, shift
-     - 30.20 ns (slow), 0.064 ns (fast)
-     - 30.20 ns, 0.064 ns
+   * - Setup slack, shift, slow / typical / fast
+     - 28.885 / 31.547 / 32.299 ns
+     - 28.881 / 31.547 / 32.295 ns
+   * - Hold slack, shift, fast
+     - 0.064 ns
+     - 0.064 ns
    * - ``clk_acq`` skew at slow, extracted (``make clock-report``)
      - 0.244 ns late, 0.221 ns early
      - frozen tree
@@ -139,6 +168,9 @@ Figures
    * - ``stall_cycles`` over ``sustained_columns``
      - 0 over 2,048
      - 0 over 2,048
+
+The coverage, mutant and bench figures are those of the bench at 84a4717. The bench changed after
+it, and the same figures from the new bench are in ``runs/bench-ratios.rst``.
 
 ECO runs on the final base
 --------------------------
@@ -212,4 +244,5 @@ which are plain fill cells in place of decap cells, in both revisions.
 Not run
 -------
 
-Density and fill, and timing at clock frequencies other than the nominal ones.
+Density and fill, and timing at clock frequencies other than the nominal ones. The bench runs at
+other clock periods (``runs/bench-ratios.rst``), but the layout is timed at the nominal ones.

@@ -3,7 +3,7 @@ rast,bench_stall_cycles,0
 rast,bench_sustained_columns,2048
 rast,bench_sustained_end_ns,61935
 rast,bench_sustained_start_ns,20940
-rast,bench_sweep_ns,163808
+rast,bench_sweep_ns,163823
 rast,bench_tall_burst_stall_cycles,6
 rast,cell_area_um2,924352
 rast,core_area_um2,7.44094e+06
@@ -22,7 +22,7 @@ rast_b,bench_stall_cycles,0
 rast_b,bench_sustained_columns,2048
 rast_b,bench_sustained_end_ns,61935
 rast_b,bench_sustained_start_ns,20940
-rast_b,bench_sweep_ns,163808
+rast_b,bench_sweep_ns,163823
 rast_b,bench_tall_burst_stall_cycles,6
 rast_b,cell_area_um2,924352
 rast_b,core_area_um2,7.44094e+06

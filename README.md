@@ -11,47 +11,58 @@ sticky saturation flag (`doc/interface.rst`, section Revision B).
 
 ![Routed block](doc/layout.png)
 
-The picture is drawn from the routed GDS of the closing run (`make layout-image`).
+The picture is drawn from the routed GDS of the third closing run, on commit 65ce2a1, whose layout is that of release 1.1 (`make layout-image`).
 
 ## Status
 
-Both revisions are signed off. The closing run (`runs/signoff-close.rst`, third run) ran
-`make signoff` in a clean clone of commit 65ce2a1 with an empty `build/` and gave **SIGNOFF PASS**
+Both revisions are signed off. The last whole sign-off (`runs/signoff-close.rst`, fourth run) ran
+`make signoff` in a clean clone of commit 84a4717 with an empty `build/` and gave **SIGNOFF PASS**
 on `rast` and on `rast_b`, and every project check passed on both, the antenna decks on the GDS
 included.
 
-**Release 1.1 is commit 3c3166e**, and the chip should take its views. From it, `signoff run
---release` passed on `signoff/rast.toml` and on `signoff/rast_b.toml` (`runs/signoff-close.rst`,
-section Release 1.1). Release 1.0 (commit 99ea609) passed the same runs, but its layouts hold three
-decap cells beside the router's diodes, which the kit's antenna deck marks. Release 1.1 has plain
-fill cells there and is otherwise the same (`runs/antenna-gds.rst`).
+**Release 1.1 is commit 3c3166e**, and the chip should take its views. They are still the released
+views: no commit since has changed the RTL, the constraints or the layout scripts. From it,
+`signoff run --release` passed on `signoff/rast.toml` and on `signoff/rast_b.toml`
+(`runs/signoff-close.rst`, section Release 1.1). Release 1.0 (commit 99ea609) passed the same runs,
+but its layouts hold three decap cells beside the router's diodes, which the kit's antenna deck
+marks. Release 1.1 has plain fill cells there and is otherwise the same (`runs/antenna-gds.rst`).
+
+The testbench changed at commit a35b7ff. The release figures that cross between the clocks are now
+bounds in both clock periods (`doc/interface.rst`, Release), and every run of both revisions passes
+at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns (`make bench-ratios`).
+With the new bench, the sign-off command's lock, design, bench, coverage, mutant and gate-level
+checks passed on both revisions at commit 483e475, and `--record` renewed their figures in
+`runs/signoff.csv` (`runs/bench-ratios.rst`).
 
 ## Targets and results
 
-Every figure comes from the closing run on commit 65ce2a1 (`runs/signoff-close.rst`) unless the
-last column names another run. The run before it, on commit e52a0aa, gave the same figures.
+Layout, timing, power and size figures come from the reports of the fourth closing run, on commit
+84a4717 (`build/signoff/rast/report.json` and `build/signoff/rast_b/report.json`, with the project's
+own checks where named). Throughput, coverage and mutant figures come from the bench sign-off runs
+on commit 483e475. The last column names the run for each row.
 
 | Target | Specification | Base (`rast`) | Revision B (`rast_b`) | Run |
 |---|---|---|---|---|
-| Clock, `clk_acq` | 10.0 ns, setup uncertainty 0.3 ns | setup slack +2.306 ns at slow (1.08 V, 125 C), 5% OCV | +2.307 ns | closing run |
-| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.655 ns in the flow's extracted report | +3.654 ns in the ECO's report | closing run, `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt` |
-| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.234 / +0.132 / +0.064 ns | +0.234 / +0.132 / +0.064 ns | closing run |
-| Scan shift mode | 40 ns, both clocks | setup +30.20 ns, hold +0.064 ns | setup +30.20 ns, hold +0.064 ns | closing run |
-| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | closing run |
-| `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells | unchanged (frozen) | closing run (`make clock-report`), `runs/hold-sram.rst` |
-| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | closing run (bench `workload`) |
-| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | closing run |
-| Outline | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | closing run |
-| Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | closing run |
-| Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | closing run |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | closing run |
-| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | closing run, `doc/spares.rst` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | closing run, `runs/antenna-gds.rst` |
-| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | closing run |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | closing run |
-| Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | closing run |
-| Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | closing run |
-| GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | closing run (`make check-xor`) |
+| Clock, `clk_acq` | 10.0 ns, setup uncertainty 0.3 ns | setup slack +2.306 ns at slow (1.08 V, 125 C), 5% OCV; +4.069 typical, +4.636 fast | +2.307 ns at slow | closing run on 84a4717 |
+| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.655 ns in the flow's extracted report | +3.654 ns in the ECO's report | closing run on 84a4717, `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt` |
+| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.234 / +0.132 / +0.064 ns | +0.234 / +0.132 / +0.064 ns | closing run on 84a4717 |
+| Scan shift mode | 40 ns, both clocks | setup +28.885 ns at slow (+31.547 typical, +32.299 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.064 ns | setup +28.881 ns, hold +0.064 ns | closing run on 84a4717 |
+| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | closing run on 84a4717 |
+| `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells | unchanged (frozen) | closing run on 84a4717 (`make clock-report`), `runs/hold-sram.rst` |
+| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | bench sign-off on 483e475 (bench `workload`) |
+| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | closing run on 84a4717 |
+| Outline | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | closing run on 84a4717 |
+| Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | closing run on 84a4717 |
+| Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | closing run on 84a4717 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | closing run on 84a4717 |
+| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | closing run on 84a4717, `doc/spares.rst` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | closing run on 84a4717, `runs/antenna-gds.rst` |
+| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | bench sign-off on 483e475 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | bench sign-off on 483e475 |
+| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | `make bench-ratios` on 483e475 |
+| Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | closing run on 84a4717 |
+| Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | closing run on 84a4717 |
+| GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | closing run on 84a4717 (`make check-xor`) |
 
 Open items and limits of what was checked:
 
@@ -60,7 +71,8 @@ Open items and limits of what was checked:
 - The router leaves 69 markers where pins meet the notch of the L (`runs/route-congestion.rst`).
   The sign-off command's DRC and routing checks pass with them.
 - Surviving mutants and why no port shows them are listed in `tb/README.rst`.
-- The reset release figures of `doc/interface.rst` are simulated at the nominal clocks only.
+- The layout and the released views are timed at the nominal clocks only. The bench runs at six
+  pairs of periods (`runs/bench-ratios.rst`).
 
 RTL freeze: commit 7cf8015. The RTL has changed once since, for the synchronizer and reset-mux
 warnings (`runs/synth-warnings.rst`), and bench, coverage, mutants and equivalence were rerun on
