@@ -127,14 +127,20 @@ Clocks and resets
      - Skew, slow
    * - ``clk_acq``
      - 10.0 ns
-     - 1.742 ns
-     - 0.753 ns
-     - 0.338 ns
+     - 1.727 ns
+     - 0.747 ns
+     - 0.244 ns
    * - ``clk_disp``
      - 13.333 ns
-     - 0.551 ns
-     - 0.237 ns
-     - 0.014 ns
+     - 0.443 ns
+     - 0.191 ns
+     - 0.020 ns
+
+The insertion is the sign-off command's mean clock arrival and the skew the late skew of
+``make clock-report``, both from the fourth closing run (commit 84a4717, ``runs/signoff-close.rst``).
+The released views are timed at these periods only. The block's function is specified for
+``clk_acq`` from 8.0 to 10.0 ns and ``clk_disp`` from 11.111 to 15.0 ns (``doc/interface.rst``,
+Range of periods), and the testbench passes at both ends and the middle of that range.
 
 The two clocks are asynchronous to each other. Each port's budget counts from the mean arrival at
 the block's registers, so the chip's clock tree should deliver each clock to the block's pin early
