@@ -486,8 +486,8 @@ Range of periods
 ~~~~~~~~~~~~~~~~
 
 The release figures, the reset's minimum length and the sweep rate hold for T\ :sub:`acq` from 8.0
-to 10.0 ns and T\ :sub:`disp` from 11.111 to 15.0 ns, in any phase and with either clock drifting
-inside its range.
+to 10.0 ns and T\ :sub:`disp` from 11.111 to 15.0 ns, at any pair of periods in that range and in
+any phase between the clocks.
 
 .. list-table::
    :header-rows: 1
