@@ -177,10 +177,10 @@ index a0e1243..89dbebb 100644
          for (int lane = 0; lane < LANES; lane++) begin
            index = w * LANES + lane;
 diff --git a/tb/README.rst b/tb/README.rst
-index b88fb90..f9789f0 100644
+index b88fb90..b80f5f7 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -298,3 +298,129 @@ In gate-level simulation every run starts from random states. For the RTL, the r
+@@ -298,3 +298,134 @@ In gate-level simulation every run starts from random states. For the RTL, the r
  ``rast`` instance started from a random two-state value, for three seeds (``make
  bench-random-start``, described in ``tools/README.rst``). All nine runs passed on commit 7882757's
  RTL, and again with the bench of commit 483e475.
@@ -215,7 +215,7 @@ index b88fb90..f9789f0 100644
 +``stepping_b``
 +~~~~~~~~~~~~~~
 +
-+About 1.2 ms simulated and 2.5 s in Verilator on the patched RTL.
++About 1.26 ms simulated and 3 s in Verilator on the patched RTL.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -289,13 +289,18 @@ index b88fb90..f9789f0 100644
 +``RECORD_START`` to the first send and 3 cycles a column. The bursts bring bank 0 down to 2, 1,
 +1, 1, 1 and 0 free entries. A sweep with ``out_ready`` high held ``rec_ready`` low in 998 of 998
 +cycles, ``rec_ready`` rose 23 to 25 cycles after ``out_ready`` fell, and it fell again 7 cycles
-+after ``out_ready`` rose. A ``STATUS`` read taken 1 to
++after ``out_ready`` rose. Each single word taken beside records lowered ``rec_ready`` once for 4 or
++5 cycles at every pair. A ``STATUS`` read taken 1 to
 +4 cycles after the ``SWEEP_START`` showed the flag clear and the next read showed it set. A read
 +offered later was taken only after the sweep stopped (39 or 40 cycles), and showed it set.
 +
-+Sign-off on revision B (``signoff/rast_b.toml``, ``--only design,bench,mutants,coverage``) passes
-+the bench, coverage and the mutant check, which catches 27 of the 30 of the general draw (26
-+needed) and 17 of the 20 in control logic (14 needed). The survivors are those of the base (2, 3,
++Sign-off on revision B (``signoff/rast_b.toml``, ``--only design,bench,mutants``) passes the bench
++and the mutant check, which catches 27 of the 30 of the general draw (26 needed) and 17 of the 20
++in control logic (14 needed). Coverage was last run before the single words beside records were
++added, and passed then. Mutant 92 sticks bank 5's address compare in ``clear_blocked`` at 1, so a
++read-and-clear waits one read slot behind any read in flight. Only the single words beside records
++catch it (6 or 7 cycles low at bank 5, at every pair), because elsewhere the hold term keeps the
++coalescers idle whenever a sweep reaches a bank. The survivors are those of the base (2, 3,
 +11, 95 and bank 6's ``read_valid``, here 105) and 110, the FIFO's pointer hold losing its
 +``!acq_running`` term. That mutant lets the display side pop one more word in the cycle after the
 +acquisition reset reaches it, before the registered hold takes over. The reset reaches the display
