@@ -183,12 +183,14 @@ now. The other five bench figures did not move.
      - 18 of 20
      - 18 of 20
      - 17 of 20
-     - 16 of 20
+     - 16 of 20 (17 of 20 at d6772dc)
    * - Survivors
      - 2, 3, 11, 95, 106
      - 2, 3, 11, 95, 106
      - 2, 3, 11, 95, 105, 110
-     - 2, 3, 11, 92, 95, 105, 110
+     - 2, 3, 11, 92, 95, 105, 110 (92 caught at d6772dc)
+
+The last column's figures in parentheses come from the rerun on commit d6772dc below.
 
 Mutant 8, the display reset synchronizer whose first stage is not reset, is still caught on both
 revisions, by ``disp_reset`` on the new windows::
@@ -204,3 +206,56 @@ hold term keeps records out while the sweep issues, so bank 5 has no read in fli
 reaches it. With the bench of 84a4717 it was caught only by the bench's own complaint in
 ``sweep_stream`` ("1 SWEEP_START ignored, 2 planned"), the stimulus fault that the rebased patch
 fixed, so no check of the specification had caught it.
+
+A read-and-clear goes ahead of the coalescer's reads to other words (``doc/interface.rst``, Sweep
+rate), so those reads may not stretch the readout's hold of a port, which the plan's stall rule
+bounds at 4 or 5 cycles of ``rec_ready`` low. ``stepping_b`` now takes sixteen single words from a
+stopped sweep, one for each row group, while a record of 57-row spans at N = 16, a quarter of the
+raster ahead of the sweep, keeps every coalescer reading other words (commits 80baa78 and d6772dc).
+Each word must lower ``rec_ready`` once for 4 or 5 cycles. On the patched RTL every word did so at
+all six pairs of periods. On a scratch copy with the mutant's change in bank 5 the run failed at all
+six pairs::
+
+    one word taken from a stopped sweep beside records to other columns: rec_ready low for 7 cycles, once for 4 or 5 expected
+
+With the change in every bank, all sixteen words failed. The sign-off mutant check on revision B
+(``--only design,bench,mutants``) then caught 27 of 30 and 17 of 20, mutant 92 by ``stepping_b``,
+with survivors 2, 3, 11, 95, 105 and 110 as before the bench change. ``make bench-ratios`` passed
+138 of 138 runs with the new check.
+
+We reran ``signoff run signoff/rast_b.toml --only lock,design,bench,coverage,mutants,gatesim
+--record -j 6`` on commit d6772dc in the same clone and build::
+
+    PASS  bench        16 of 16 items passed, 700 s
+    PASS  coverage     3 of 3 items passed, 701 s
+    PASS  gatesim      24 of 24 items passed, 1075 s
+    PASS  mutants      2 of 2 items passed, 1167 s
+    all | 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
+    control | 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    92,control,caught,"test=stepping_b,revision=B"
+
+Coverage stayed at 100% of 512 lines and 245 branches, and ``--record`` left ``runs/signoff.csv``
+as it was.
+
+Release check after the record
+------------------------------
+
+In a fresh clone of commit 80baa78, whose base RTL, bench and constraints are those of the final
+commit, ``signoff run signoff/rast.toml --release -j 6`` compared the renewed record and passed in
+19 minutes::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``power_mw`` read 41.742 mW against 41.744 mW before the bench change, since the workload's
+``clk_disp`` now runs at 13.333 ns exactly.
+
+Not run
+-------
+
+- The layout is not timed at any period but the nominal ones.
+- The release windows are met at the six pairs of periods above, but the 40 trials of a run do not
+  reach every end of every window (listed under Bench).
+- ``both_reset`` puts the two resets at most 2.1 ``clk_acq`` cycles apart, less than the time the
+  acquisition reset takes to reach the display side, so a display reset that comes after the
+  display side has seen the acquisition reset is not among its cases.

@@ -31,15 +31,17 @@ The testbench changed at commit a35b7ff. The release figures that cross between 
 bounds in both clock periods (`doc/interface.rst`, Release), and every run of both revisions passes
 at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns (`make bench-ratios`).
 With the new bench, the sign-off command's lock, design, bench, coverage, mutant and gate-level
-checks passed on both revisions at commit 483e475, and `--record` renewed their figures in
-`runs/signoff.csv` (`runs/bench-ratios.rst`).
+checks passed on the base at commit 483e475 and on revision B at commit d6772dc, after a better
+test for a mutant that the new bench let through on revision B. `--record` renewed their figures
+in `runs/signoff.csv`, and `signoff run --release` then passed on both with that record
+(`runs/bench-ratios.rst`).
 
 ## Targets and results
 
 Layout, timing, power and size figures come from the reports of the fourth closing run, on commit
 84a4717 (`build/signoff/rast/report.json` and `build/signoff/rast_b/report.json`, with the project's
 own checks where named). Throughput, coverage and mutant figures come from the bench sign-off runs
-on commit 483e475. The last column names the run for each row.
+on commit 483e475 (base) and d6772dc (revision B). The last column names the run for each row.
 
 | Target | Specification | Base (`rast`) | Revision B (`rast_b`) | Run |
 |---|---|---|---|---|
@@ -49,7 +51,7 @@ on commit 483e475. The last column names the run for each row.
 | Scan shift mode | 40 ns, both clocks | setup +28.885 ns at slow (+31.547 typical, +32.299 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.064 ns | setup +28.881 ns, hold +0.064 ns | closing run on 84a4717 |
 | Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | closing run on 84a4717 |
 | `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells | unchanged (frozen) | closing run on 84a4717 (`make clock-report`), `runs/hold-sram.rst` |
-| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | bench sign-off on 483e475 (bench `workload`) |
+| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | bench sign-off on 483e475 and d6772dc (bench `workload`) |
 | Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | closing run on 84a4717 |
 | Outline | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | closing run on 84a4717 |
 | Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | closing run on 84a4717 |
@@ -57,9 +59,9 @@ on commit 483e475. The last column names the run for each row.
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | closing run on 84a4717 |
 | Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | closing run on 84a4717, `doc/spares.rst` |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | closing run on 84a4717, `runs/antenna-gds.rst` |
-| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | bench sign-off on 483e475 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | bench sign-off on 483e475 |
-| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | `make bench-ratios` on 483e475 |
+| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | bench sign-off on 483e475 and d6772dc |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | bench sign-off on 483e475 and d6772dc |
+| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | `make bench-ratios` on 483e475 and d6772dc |
 | Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | closing run on 84a4717 |
 | Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | closing run on 84a4717 |
 | GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | closing run on 84a4717 (`make check-xor`) |
