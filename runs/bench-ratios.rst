@@ -247,8 +247,23 @@ commit, ``signoff run signoff/rast.toml --release -j 6`` compared the renewed re
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``power_mw`` read 41.742 mW against 41.744 mW before the bench change, since the workload's
-``clk_disp`` now runs at 13.333 ns exactly.
+In a clone of commit fe12211 (revision B's bench of d6772dc with its README text), with revision
+B's layout, synthesis and bench copy rebuilt, ``signoff run signoff/rast_b.toml --release -j 6``
+passed as well, in 29 minutes::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+
+``power_mw`` read 41.742 mW on the base and 41.757 mW on revision B, against 41.744 and 41.759 mW
+before the bench change, since the workload's ``clk_disp`` now runs at 13.333 ns exactly.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit d6772dc with an empty ``HOME`` ended with
+``ci: 13 passed, 0 failed`` in 20 minutes, while other runs shared the machine. It ran
+``make bench-ratios`` (138 of 138 passed) and ``make bench-ratios-bad`` (60 passed, 6 failed, all
+six ``disp_reset``, as required).
 
 Not run
 -------

@@ -24,3 +24,7 @@ closing sign-off of the base (make signoff, clean clone of 65ce2a1),2.306,0.000,
 closing sign-off of revision B (same run),2.307,0.000,0.064,0,0,924352
 release 1.1 of the base (signoff run --release from 3c3166e),2.306,0.000,0.064,0,0,924352
 release 1.1 of revision B (signoff run --release from 3c3166e),2.307,0.000,0.064,0,0,924352
+closing sign-off of the base (make signoff, clean clone of 84a4717),2.306,0.000,0.064,0,0,924352
+closing sign-off of revision B (same run),2.307,0.000,0.064,0,0,924352
+base signoff run --release after the bench change (80baa78),2.306,0.000,0.064,0,0,924352
+revision B signoff run --release after the bench change (fe12211),2.307,0.000,0.064,0,0,924352
