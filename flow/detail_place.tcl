@@ -1,6 +1,11 @@
 set stage_input 4_3_scan_stitch.odb
 source flow/setup.tcl
 
+# RESET TREES
+if {$::env(FLOW_RESET_TREE)} {
+  source flow/reset_tree.tcl
+}
+
 # REPAIR
 # scan_en is held by case analysis in the functional constraints, and still needs its buffer tree
 estimate_parasitics -placement

@@ -27,15 +27,17 @@ proc flatten {path} {
 }
 
 if {$step eq "constraints"} {
+  # The functional constraints are the speed grade's, and scan shift is the same in every grade
+  set sources [dict create func $::env(HANDOFF_FUNC_SDC) shift constraints/rast_shift.sdc]
   foreach mode {func shift} {
     set file [open $handoff/rast_$mode.sdc w]
-    puts -nonewline $file [flatten constraints/rast_$mode.sdc]
+    puts -nonewline $file [flatten [dict get $sources $mode]]
     close $file
 
     # The timing models take each mode's constraints without drivers, since a driving cell on the clock ports would
     # count into every arc. The port delays are the chip's side of each path and are left out too.
     set file [open $handoff/rast_${mode}_model.sdc w]
-    foreach line [split [string trimright [flatten constraints/rast_$mode.sdc] \n] \n] {
+    foreach line [split [string trimright [flatten [dict get $sources $mode]] \n] \n] {
       if {![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s} $line]} {
         puts $file $line
       }

@@ -1,6 +1,8 @@
-FLOW_BUILD ?= build/flow
+FLOW_BUILD ?= build/flow$(GRADE_SUFFIX)
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_SDC := constraints/rast_func.sdc
+FLOW_SDC := $(FUNC_SDC)
+
+# A speed grade's file (flow/grade_*.mk) is read first and may set any setting below that is given with ?=
 
 # FLOORPLAN
 FLOW_UTILIZATION := 53
@@ -13,6 +15,10 @@ FLOW_SIGNAL_LAYERS := Metal2-Metal5
 # PLACEMENT
 FLOW_PLACE_DENSITY := 0.6
 
+# RESET TREES
+# 1 builds each reset's buffer tree from its test-mode mux by the placement; 0 leaves the resets to the repair
+FLOW_RESET_TREE ?= 0
+
 # SPARES
 FLOW_SPARE_PITCH := 120
 
@@ -23,10 +29,10 @@ FLOW_SPARE_PITCH := 120
 FLOW_CTS_CLUSTER := 8
 FLOW_CTS_DIAMETER := 120
 FLOW_CTS_MAX_SKEW := 0.15
-FLOW_SRAM_CLOCK_LEAD := 0.8
-FLOW_SRAM_CLOCK_TOLERANCE := 0.15
-FLOW_SRAM_TAP_REACH := 800
-FLOW_SETUP_MARGIN := 0.05
+FLOW_SRAM_CLOCK_LEAD ?= 0.8
+FLOW_SRAM_CLOCK_TOLERANCE ?= 0.15
+FLOW_SRAM_TAP_REACH ?= 800
+FLOW_SETUP_MARGIN ?= 0.05
 FLOW_HOLD_MARGIN := 0.1
 
 # ROUTING
@@ -41,7 +47,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW
   FLOW_SRAM_CLOCK_LEAD=$(FLOW_SRAM_CLOCK_LEAD) FLOW_SRAM_CLOCK_TOLERANCE=$(FLOW_SRAM_CLOCK_TOLERANCE) \
   FLOW_SRAM_TAP_REACH=$(FLOW_SRAM_TAP_REACH) \
   FLOW_SETUP_MARGIN=$(FLOW_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_THREADS=$(FLOW_THREADS) \
-  FLOW_ROUTE_TIME_LIMIT=$(FLOW_ROUTE_TIME_LIMIT)
+  FLOW_ROUTE_TIME_LIMIT=$(FLOW_ROUTE_TIME_LIMIT) FLOW_RESET_TREE=$(FLOW_RESET_TREE)
 FLOW_WORDS = $(FLOW_SDC) $(FLOW_SIGNAL_LAYERS) $(LAYOUT)
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 
@@ -93,8 +99,8 @@ $(FLOW_BUILD)/4_3_scan_stitch.sha: STAMP_WORDS = $(FLOW_WORDS)
 $(FLOW_BUILD)/4_3_scan_stitch.odb: $(FLOW_BUILD)/4_2_spares.odb $(FLOW_BUILD)/4_3_scan_stitch.sha
 	$(FLOW_ENV) $(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_BUILD)/4_3_scan_stitch.log
 
-$(FLOW_BUILD)/4_place.sha: STAMP_FILES = $(FLOW_COMMON) flow/detail_place.tcl
-$(FLOW_BUILD)/4_place.sha: STAMP_WORDS = $(FLOW_WORDS)
+$(FLOW_BUILD)/4_place.sha: STAMP_FILES = $(FLOW_COMMON) flow/detail_place.tcl flow/reset_tree.tcl
+$(FLOW_BUILD)/4_place.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_RESET_TREE)
 $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/4_place.v &: \
     $(FLOW_BUILD)/4_3_scan_stitch.odb $(FLOW_BUILD)/4_place.sha
 	$(FLOW_ENV) $(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(FLOW_BUILD)/4_place.log
@@ -196,11 +202,11 @@ clock-report-bad: $(FLOW_PLACED)
 # HAND-OFF VIEWS
 # The views of a routed block for chip integration, read from the final database in HANDOFF_SOURCE, so that the same
 # rules serve the revision B folder
-HANDOFF_BUILD ?= build/handoff
+HANDOFF_BUILD ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_SOURCE ?= $(FLOW_BUILD)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_ENV = FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BUILD)
+HANDOFF_ENV = FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_FUNC_SDC=$(FUNC_SDC)
 HANDOFF_SDC := $(HANDOFF_BUILD)/rast_func.sdc $(HANDOFF_BUILD)/rast_shift.sdc
 HANDOFF_MODEL_SDC := $(HANDOFF_BUILD)/rast_func_model.sdc $(HANDOFF_BUILD)/rast_shift_model.sdc
 HANDOFF_VIEWS := $(HANDOFF_BUILD)/rast.lef $(HANDOFF_BUILD)/rast.v $(HANDOFF_BUILD)/rast.gds $(HANDOFF_SDC) \
