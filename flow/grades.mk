@@ -1,0 +1,69 @@
+# SPEED GRADES FROM THE TOP
+# The 125 MHz grade's targets, each run as make GRADE=125 would, so that its folders and settings are its own
+GRADE_125 := $(MAKE) --no-print-directory GRADE=125
+
+.PHONY: synth-125 place-125 gds-125 handoff-125 check-pins check-pins-bad
+
+synth-125:
+	$(GRADE_125) synth
+
+place-125:
+	$(GRADE_125) place
+
+gds-125:
+	$(GRADE_125) gds
+
+handoff-125:
+	$(GRADE_125) handoff
+
+# OUTLINE AND PINS OF THE GRADE
+# The grade's abstract must have the base's outline and every pin at the same place, layer and size
+PINS_BASE_LEF := build/handoff/rast.lef
+PINS_GRADE_LEF := build/handoff_125/rast.lef
+PINS_CHECK := build/checks_125/pins
+
+check-pins:
+	$(MAKE) --no-print-directory GRADE= $(PINS_BASE_LEF)
+	$(GRADE_125) $(PINS_GRADE_LEF)
+	mkdir -p $(PINS_CHECK)
+	$(PYTHON) scripts/lef_pins.py $(PINS_BASE_LEF) $(PINS_GRADE_LEF) | tee $(PINS_CHECK)/pins.txt
+
+# The same check on a copy of the grade's abstract with rec_valid moved by one site must end with 1
+check-pins-bad:
+	$(MAKE) --no-print-directory GRADE= $(PINS_BASE_LEF)
+	$(GRADE_125) $(PINS_GRADE_LEF)
+	rm -rf $(PINS_CHECK)_bad
+	mkdir -p $(PINS_CHECK)_bad
+	$(PYTHON) scripts/lef_pins.py move $(PINS_GRADE_LEF) rec_valid 0.48 $(PINS_CHECK)_bad/moved.lef
+	status=0; $(PYTHON) scripts/lef_pins.py $(PINS_BASE_LEF) $(PINS_CHECK)_bad/moved.lef > $(PINS_CHECK)_bad/pins.txt \
+	  || status=$$?; \
+	cat $(PINS_CHECK)_bad/pins.txt; \
+	test $$status -eq 1 && grep -q '^PINS-ERROR: rec_valid: shapes' $(PINS_CHECK)_bad/pins.txt
+
+# WORST SLACK BY PATH CLASS
+# Read from a routed database with the parasitics of a sign-off run of the grade's constraints: setup at slow and
+# typical, hold at fast. By default the grade's own layout and sign-off run.
+CLASS_DB ?= build/flow_125/final.odb
+CLASS_SIGNOFF ?= build/signoff/rast_125
+CLASS_OUT ?= build/classes_125
+CLASS_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: timing-classes baseline-125
+
+timing-classes:
+	mkdir -p $(CLASS_OUT)
+	for corner in $(CLASS_CORNERS); do \
+	  CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SIGNOFF)/parasitics/$${corner#*:}.spef CLASS_CORNER=$${corner%%:*} \
+	    CLASS_SDC=constraints/rast_125_func.sdc CLASS_REPORT=$(CLASS_OUT)/classes_$${corner%%:*}.txt \
+	    $(LAYOUT) scripts/timing_classes.tcl > $(CLASS_OUT)/classes_$${corner%%:*}.log 2>&1 \
+	    || { tail -5 $(CLASS_OUT)/classes_$${corner%%:*}.log; exit 1; }; \
+	done
+	cat $(CLASS_OUT)/classes_*.txt
+
+# The routed base of the 100 MHz block timed by the sign-off command at the grade's constraints, then by class
+baseline-125:
+	$(MAKE) --no-print-directory GRADE= $(if $(GRADE),build/flow/final.odb,$(FLOW_FINAL))
+	$(SIGNOFF) run signoff/rast_125.toml -D layout=build/flow/final --only timing $(SIGNOFF_FLAGS) \
+	  --out build/signoff-baseline-125
+	$(MAKE) --no-print-directory timing-classes CLASS_DB=build/flow/final.odb CLASS_SIGNOFF=build/signoff-baseline-125 \
+	  CLASS_OUT=build/baseline_125
