@@ -127,6 +127,8 @@ bench-random-start:
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 # Revision B's bench on its patched RTL, so that a change to the tree that breaks the patches or revision B shows
 CI_B_CHECKS ?= lock,design,bench
+# The 125 MHz grade's bench at its own clock, then its flow through placement, equivalence and early sign-off
+CI_125_CHECKS ?= lock,design,bench
 # Targets of the project's own checks
 CI_TARGETS ?= check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
 
@@ -139,7 +141,12 @@ ci:
 	$(MAKE) eq EQ_NETLIST=$(or $(FLOW_PLACED_NETLIST),$(SYNTH_NETLIST))
 	$(MAKE) early EARLY_INPUT=$(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
 	$(if $(CI_TARGETS),$(MAKE) $(CI_TARGETS))
-	@echo "ci: $(words sign-off sign-off-b bench-ratios bench-ratios-bad flow eq early $(CI_TARGETS)) passed, 0 failed"
+	$(SIGNOFF) run signoff/$(TOP)_125.toml $(SIGNOFF_FLAGS) --only $(CI_125_CHECKS) --out build/signoff-ci/$(TOP)_125
+	$(MAKE) GRADE=125 build/flow_125/4_place.odb
+	$(MAKE) GRADE=125 eq EQ_NETLIST=build/flow_125/4_place.v
+	$(MAKE) GRADE=125 early EARLY_INPUT=build/flow_125/4_place.def
+	@echo "ci: $(words sign-off sign-off-b bench-ratios bench-ratios-bad flow eq early $(CI_TARGETS) \
+	  sign-off-125 flow-125 eq-125 early-125) passed, 0 failed"
 
 # SIGN-OFF
 # Every level is rebuilt first: the base, both ECOs with their proofs, and revision B's synthesis and bench copy. The
@@ -149,13 +156,20 @@ SIGNOFF_TARGETS ?= check-floorplan clock-report check-scan check-reset-x check-a
 SIGNOFF_B_TARGETS ?= check-scan check-reset-x-netlist check-xor check-antenna-gds
 SIGNOFF_B_NETLIST := $(ECO_BUILD)/b/final.v
 
+SIGNOFF_125_TARGETS ?= check-floorplan clock-report check-scan check-reset-x check-antenna-gds
+
 signoff: $(SYNTH_NETLIST) $(FLOW_FINAL) $(FLOW_FINAL_GDS) signoff/$(TOP)_power.toml eco synth-b $(ECO_BENCH_B)/patched
+	$(MAKE) GRADE=125 build/synth_125/$(TOP).v build/flow_125/final.odb build/flow_125/final.gds \
+	  signoff/$(TOP)_125_power.toml
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_125.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_TARGETS) CHECK_NETLIST=$(FLOW_FINAL_NETLIST) || status=1; \
 	$(MAKE) -k $(SIGNOFF_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_B_NETLIST) CHECK_GDS=$(ECO_BUILD)/b/final.gds \
 	  CHECK_BUILD=build/checks_b CHECK_REVISION=b0 || status=1; \
+	$(MAKE) -k GRADE=125 $(SIGNOFF_125_TARGETS) CHECK_NETLIST=build/flow_125/final.v || status=1; \
+	$(MAKE) -k check-pins check-pins-bad || status=1; \
 	exit $$status
 
 # The chip's TopMetal2 straps run east-west at this pitch and feed the block's TopMetal1 straps where they cross
@@ -168,4 +182,5 @@ signoff/$(LEVEL)_power.toml: $(FLOW_FINAL_DEF) scripts/power_sources.py
 	mv $@.new $@
 
 clean:
-	rm -rf build/synth build/eq build/bench build/signoff-early build/signoff-ci build/checks build/checks_b build/bench_ratios build/bench_ratios_bad build/eco build/handoff_b $(FLOW_BUILD_DIRS)
+	rm -rf build/synth build/eq build/bench build/signoff-early build/signoff-ci build/checks build/checks_b build/bench_ratios build/bench_ratios_bad build/eco build/handoff_b $(FLOW_BUILD_DIRS) \
+	  build/synth_125 build/flow_125 build/handoff_125 build/checks_125 build/signoff-early_125

@@ -67,3 +67,19 @@ baseline-125:
 	  --out build/signoff-baseline-125
 	$(MAKE) --no-print-directory timing-classes CLASS_DB=build/flow/final.odb CLASS_SIGNOFF=build/signoff-baseline-125 \
 	  CLASS_OUT=build/baseline_125
+
+# SPARE-CELL MAP OF THE GRADE
+# The grade's spares as placed, none used: the table, the map and its picture
+SPARE_125 := build/eco/spares_125
+
+.PHONY: spare-map-125
+
+spare-map-125:
+	$(GRADE_125) build/flow_125/final.odb
+	mkdir -p $(SPARE_125) build/handoff_125
+	SPARE_DATABASE=build/flow_125/final.odb SPARE_TABLE=$(SPARE_125)/grade.txt $(LAYOUT) scripts/spare_map.tcl \
+	  > $(SPARE_125)/grade.log 2>&1 || { tail -5 $(SPARE_125)/grade.log; exit 1; }
+	$(TCLSH) scripts/spare_report.tcl base $(SPARE_125)/grade.txt revision $(SPARE_125)/grade.txt changes "" \
+	  map build/handoff_125/rast_spares.txt
+	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd table=$(SPARE_125)/grade.txt -rd map=build/handoff_125/rast_spares.txt \
+	  -rd png=doc/spares_125.png

@@ -182,7 +182,7 @@ gds: $(FLOW_FINAL_GDS)
 
 # LAYOUT PICTURE
 layout-image: $(FLOW_FINAL_GDS) flow/layout_image.py
-	$(KLAYOUT) -zz -r flow/layout_image.py -rd gds=$< -rd layers=$(KIT)/sg13g2.lyp -rd png=doc/layout.png
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd gds=$< -rd layers=$(KIT)/sg13g2.lyp -rd png=doc/layout$(GRADE_SUFFIX).png
 
 # CLOCK REPORT
 # Skew and insertion delay of each clock at each corner, behind the tree and on the routed block

@@ -1,4 +1,4 @@
-CHECK_BUILD := build/checks
+CHECK_BUILD := build/checks$(GRADE_SUFFIX)
 # The placed netlist unless given, such as CHECK_NETLIST=build/flow/final.v for the routed one
 CHECK_NETLIST ?= $(FLOW_PLACED_NETLIST)
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
