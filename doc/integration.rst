@@ -2,9 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places four copies of ``rast``, one per input channel. The
-block is delivered in two revisions, the base and the metal-only revision B. Both have the same
-outline, pins, timing budgets and layout below Metal1. The figures come from the routed block of
-``runs/route-first.rst`` unless another run is named.
+block is delivered in two revisions, the base and the metal-only revision B, and the base also in a
+125 MHz grade, ``rast_125`` (section The 125 MHz grade). All three have the same outline, pins and
+port budgets. The figures come from the routed block of ``runs/route-first.rst`` unless another run
+is named.
 
 Outline and placement
 ---------------------
@@ -181,11 +182,11 @@ Test
 
 The chip times scan shift with the shift-mode models (``rast_shift_*.lib``) and capture and normal
 operation with the functional ones (``rast_func_*.lib``). The two are written from the two modes'
-constraints, one session per corner, and differ in the reset inputs. In shift mode each reset
-reaches the flops of both clocks directly, so ``rst_acq_n`` and ``rst_disp_n`` carry a setup arc
-to both ``clk_acq`` and ``clk_disp``. In functional mode each reset has an arc only to its own
-clock, through its synchronizer. The scan-in and scan-out arcs come out the same in both models,
-although functional mode holds ``scan_en`` low.
+constraints, one session per corner, and differ in the reset inputs. In both models each reset has
+a setup arc to its own clock only. In shift mode it reaches that clock's flops directly through the
+test-mode mux, and in functional mode it reaches only its synchronizer, so the arcs differ in size.
+The scan-in and scan-out arcs come out the same in both models, although functional mode holds
+``scan_en`` low.
 
 ``scan_en`` and ``scan_mode`` have no arcs in either model, because each mode holds them constant.
 The chip must let them settle before the first clock edge of the mode that follows, as a tester
@@ -246,54 +247,55 @@ ports and LEF pins to the base's, and wants a clean XOR and a spare map with use
      - ``rast_xor.txt``
      - Revision B only. The comparison with the base below Metal1.
 
-The figures below were read from the models at an input transition of 0 and a load of 10 fF.
-The models of both revisions were written on the routed base of ``runs/route-first.rst`` and the
-revision B database of ``runs/eco-b-views.rst``. Base and revision B agree within 10 ps on every
-figure of the table, and the two modes agree on all but the reset arcs.
+The figures below were read from the models that ``make handoff`` and ``make handoff-125`` write
+on the layouts of release 1.1 and of the grade, the functional models unless the row names shift.
+A clock-to-output figure is the late rising arc at an input transition of 0, interpolated to a load
+of 10 fF. Setup and hold figures are the rising constraint at a transition of 0 on both pins, and
+the latencies are the models' longest and shortest clock tree paths at a transition of 0. Earlier
+versions of this table were read on the first routed base and no longer apply. Revision B's
+models (``make handoff-b``) were not read for it.
 
-.. list-table:: Timing model figures, base (ns)
+.. list-table:: Timing model figures, slow / typical / fast (ns)
    :header-rows: 1
 
    * - Figure
-     - slow
-     - typ
-     - fast
+     - Base
+     - 125 MHz grade
    * - ``rec_ready`` clock to output, rise
-     - 2.225
-     - 1.379
-     - 0.906
+     - 2.181 / 1.340 / 0.874
+     - 2.421 / 1.492 / 0.973
    * - ``out_valid`` clock to output, rise
-     - 1.548
-     - 0.942
-     - 0.601
+     - 1.118 / 0.684 / 0.442
+     - 1.336 / 0.819 / 0.531
    * - ``scan_out[0]`` clock to output, rise
-     - 2.448
-     - 1.502
-     - 0.976
+     - 2.587 / 1.586 / 1.028
+     - 2.754 / 1.655 / 1.047
+   * - ``rec_valid`` setup
+     - 0.873 / 0.543 / 0.327
+     - 0.212 / 0.131 / 0.065
    * - ``rec_data[0]`` hold
-     - 0.979
-     - 0.621
-     - 0.412
+     - 1.080 / 0.673 / 0.442
+     - 1.179 / 0.736 / 0.485
    * - ``scan_in[0]`` hold
-     - 0.841
-     - 0.562
-     - 0.391
-   * - ``clk_acq`` latency, max and min
-     - 1.707, 1.063
-     - 1.062, 0.662
-     - 0.696, 0.441
+     - 1.058 / 0.677 / 0.454
+     - 1.119 / 0.716 / 0.479
+   * - ``clk_acq`` latency, max
+     - 1.758 / 1.084 / 0.707
+     - 1.887 / 1.162 / 0.751
+   * - ``clk_acq`` latency, min
+     - 0.864 / 0.537 / 0.354
+     - 0.733 / 0.462 / 0.300
+   * - ``clk_disp`` latency, max
+     - 0.282 / 0.180 / 0.125
+     - 0.409 / 0.259 / 0.177
    * - ``rst_acq_n`` setup to ``clk_acq``, functional
-     - -0.216
-     - -0.156
-     - -0.112
+     - -0.598 / -0.389 / -0.260
+     - -0.691 / -0.433 / -0.283
    * - ``rst_acq_n`` setup to ``clk_acq``, shift
-     - 4.965
-     - 3.020
-     - 1.914
-   * - ``rst_acq_n`` setup to ``clk_disp``, shift
-     - 3.308
-     - 2.004
-     - 1.271
+     - 3.774 / 2.295 / 1.454
+     - 1.195 / 0.735 / 0.473
 
-The spread of ``clk_acq`` latency comes from the SRAM clocks, which lead the bank registers by
-about 0.5 ns at the slow corner on purpose.
+The spread of ``clk_acq`` latency comes from the SRAM clocks, which lead the bank registers on
+purpose, by 0.69 to 0.85 ns in the base and 1.01 to 1.16 ns in the grade at the slow corner. The
+grade's shift-mode reset arc is shorter because its reset trees reach every flop within 1.12 ns of
+the test-mode mux, where the base's buffer chains take up to 4.1 ns.

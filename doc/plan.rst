@@ -275,7 +275,8 @@ Memories
 Each SRAM is 784.48 x 336.46 um, blocks Metal1 to Metal4, and has all signal pins on Metal2 along its
 bottom edge. Read access at the slow corner is 7.27 to 7.44 ns after the clock, so DOUT drives only
 the capture flops. The SRAM clock pins are taken off the tree 0.8 ns (slow corner) ahead of the
-registers that drive their data inputs. Those registers sit behind the bank's write clock gate and
+registers that drive their data inputs, and 1.05 ns ahead in the 125 MHz grade, where the read has
+two nanoseconds less. Those registers sit behind the bank's write clock gate and
 drive the pins with no logic between, so their hold sets the lead. The input hold is 0.77 to 0.94 ns
 at the slow corner and 0.34 to 0.37 ns at the fast one, where the same lead is only 0.3 ns, so
 each data input still needs about one delay cell. Hold repair may use delay cells, and setup repair
@@ -303,8 +304,17 @@ Clocks, resets and test
      - 40 ns
      - Scan chains, ``scan_en`` = 1, ``scan_mode`` = 1.
 
+The 125 MHz grade, ``rast_125``, runs ``clk_acq`` at 8.0 ns on the same RTL, floorplan, pins and
+port budgets. It differs from the base in its layout plan alone: synthesis at 8.0 ns, SRAM clocks
+1.05 ns ahead of their bank registers, and a buffer tree for each reset (``runs/grade-125.rst``).
+
 The only crossings are the FIFO pointers and rows, the display-reset request, the acquisition-reset
-request and the reset synchronizers.
+request and the reset synchronizers. Their paths and the reset inputs are bounded by
+``set_max_delay`` to the faster clock's period, 10.0 ns in the base and 8.0 ns in the grade, with
+clock latency left out. A pointer then changes one bit per step and every bit lands within one
+cycle of either clock, and a FIFO row is stable for at least one cycle before its pointer can be
+seen through two synchronizer stages. The testbench checks the FIFO's order and the release figures
+at ``clk_acq`` 8.0 and 10.0 ns (``make bench-ratios``).
 
 - The FIFO resets as one unit from either reset. ``rst_acq_n`` is brought into ``clk_disp`` and
   ``rst_disp_n`` into ``clk_acq``, each through its own synchronizer, and each FIFO side holds its
