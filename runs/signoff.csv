@@ -18,6 +18,25 @@ rast,setup_slack_ns,2.30571
 rast,synth_cells,33637
 rast,timed_endpoints,38874
 rast,wire_length_um,3.16436e+06
+rast_125,bench_stall_cycles,0
+rast_125,bench_sustained_columns,2048
+rast_125,bench_sustained_end_ns,49612
+rast_125,bench_sustained_start_ns,16816
+rast_125,bench_sweep_ns,131063
+rast_125,bench_tall_burst_stall_cycles,6
+rast_125,cell_area_um2,938137
+rast_125,core_area_um2,7.44094e+06
+rast_125,die_area_um2,7.5647e+06
+rast_125,excepted_endpoints,1952
+rast_125,exceptions,10
+rast_125,hold_slack_ns,0.063119
+rast_125,max_delays_ns,48
+rast_125,period_ns,8
+rast_125,power_mw,52.5696
+rast_125,setup_slack_ns,0.570767
+rast_125,synth_cells,33502
+rast_125,timed_endpoints,38874
+rast_125,wire_length_um,3.19445e+06
 rast_b,bench_stall_cycles,0
 rast_b,bench_sustained_columns,2048
 rast_b,bench_sustained_end_ns,61935
