@@ -23,12 +23,13 @@ and then at 2,000 um. At 1,400 um every SRAM found a tap on this placement but n
 where bank 0 was again at 0.85 ns. At 2,000 um bank 0 takes a first-level tap and every SRAM lies
 between 1.01 and 1.10 ns (the flow's estimate), so the grade uses 2,000 um.
 
-Second run. The reset trees were built, but the placement repair and the later timing repairs
+Second run, at 1,400 um. The reset trees were built, but the placement repair and the later timing repairs
 resized their buffers, added 49 more and put leaf buffers behind one another, so that the last
 ``clk_acq`` reset pin saw the release 5.27 ns after the mux, with 4.2 ns of skew. The trees'
-buffers and nets are now set dont_touch once built, with a ``buf_16`` root beside each mux.
+buffers and nets are now set dont_touch once built, with a ``buf_16`` root beside each mux. The
+next run, with the trees kept, stopped behind the tree with bank 0 at 0.85 ns.
 
-Third run: the layout that the grade signs off. We judged it at each stage before routing. At
+Third run, at 2,000 um: the layout that the grade signs off. We judged it at each stage before routing. At
 placement, with ideal clocks and the synthesized netlist unrepaired, ``clk_acq`` read -0.448 ns.
 Behind the tree it read -0.616 ns before the repair and +0.523 ns after it, and at global route
 +0.486 ns. The flow report after extraction::

@@ -29,7 +29,8 @@ closing sign-off of revision B (same run),2.307,0.000,0.064,0,0,924352
 base signoff run --release after the bench change (80baa78),2.306,0.000,0.064,0,0,924352
 revision B signoff run --release after the bench change (fe12211),2.307,0.000,0.064,0,0,924352
 125 MHz baseline: routed base of release 1.1 timed at 8.0 ns (sign-off timing checks),0.306,0.000,0.064,,,924352
-125 MHz grade first run (stopped behind the tree: bank 0 SRAM clock lead 0.82 ns),,,,,,
-125 MHz grade second run (reset trees rebuilt by the repair; sign-off timing checks),0.617,0.000,0.083,,69,
-125 MHz grade third run (extracted flow report),0.545,0.000,0.075,5,69,
+125 MHz grade first run: tap reach 800 um (stopped behind the tree: bank 0 SRAM clock lead 0.82 ns),,,,,,
+125 MHz grade second run: tap reach 1400 um; reset trees rebuilt by the repair (sign-off timing checks),0.617,0.000,0.083,,69,
+125 MHz grade: reset trees kept; tap reach 1400 um (stopped behind the tree: bank 0 SRAM clock lead 0.85 ns),,,,,,
+125 MHz grade third run: tap reach 2000 um (extracted flow report),0.545,0.000,0.075,5,69,
 125 MHz grade sign-off (signoff run --record on the third run),0.571,0.000,0.063,0,0,938137
