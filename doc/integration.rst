@@ -200,11 +200,69 @@ gate equivalents and six flops beside the readout hub. Every standard cell has a
 100 um. ``doc/spares.rst`` maps every group, the cells that revision B uses and what is left, from
 the routed databases. The hand-off of revision B carries the same map, one cell a line.
 
+The 125 MHz grade
+-----------------
+
+``rast_125`` is the base's function, revision A, for an acquisition board that streams one
+gigasample per second, eight samples a beat at 125 MHz. It drops into the same four channel slots.
+
+- Same as the base: the L outline, every pin at the same place, layer and size (``make check-pins``
+  compares the two abstracts), the supply straps and their feed, the port budgets in nanoseconds,
+  ``clk_disp`` at 13.333 ns, scan shift at 25 MHz with the same chains, the registers and
+  ``REVISION`` = 0x000000A0.
+- Different: ``clk_acq`` at 8.0 ns, and the layout behind the pins. The grade is placed and routed
+  on its own, so its GDS, netlist, timing models and spare cells are its own, and revision B's ECO
+  does not apply to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Base
+     - 125 MHz grade
+   * - ``clk_acq`` period
+     - 10.0 ns
+     - 8.0 ns
+   * - Setup slack at slow, worst class
+     - +2.306 ns (SRAM read)
+     - +0.571 ns (SRAM read)
+   * - ``clk_acq`` mean insertion, slow / fast
+     - 1.727 / 0.747 ns
+     - 1.985 / 0.843 ns
+   * - ``clk_acq`` skew, slow
+     - 0.244 ns
+     - 0.292 ns
+   * - Power, workload run, typical corner (estimate)
+     - 41.74 mW at 100 MHz
+     - 52.57 mW at 125 MHz
+   * - Static drop, VDD / VSS
+     - 0.046% / 0.039%
+     - 0.056% / 0.052%
+
+The base column is the fourth closing run (``runs/signoff-close.rst``) and the grade's is its
+sign-off run on commit 080e1b4's layout (``runs/grade-125.rst``); skew is that of
+``make clock-report``. Power rests on zero-delay activity and is an estimate. It rises with the
+clock, by 26% for 25% more cycles a second, and the SRAMs take 28.5 mW of the grade's.
+
+What the chip must change to take the grade:
+
+- Clock ``clk_acq`` at 125 MHz, and deliver it to the pin earlier by the grade's insertion, which is
+  0.26 ns later than the base's at the slow corner.
+- The acquisition controller keeps the same budgets in nanoseconds, 4.0 ns to drive ``rec_valid``,
+  ``rec_header`` and ``rec_data`` and 4.5 ns to take ``rec_ready``, now out of a cycle of 8.0 ns.
+- Use the grade's views from ``make handoff-125`` (``build/handoff_125/``), whose functional SDC
+  has ``clk_acq`` at 8.0 ns. The abstract equals the base's in outline and pins, so the chip's
+  floorplan and routing to the block stay as they are.
+- The crossing and reset-input bounds of the SDC become 8.0 ns. The release figures at the ports
+  are given in both periods in ``doc/interface.rst`` and hold at 8.0 ns.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed base to ``build/handoff/``, and ``make handoff-b``
-those of revision B to ``build/handoff_b/``. Each check holds the LEF's pins to the netlist's ports
+``make handoff`` writes the views of the routed base to ``build/handoff/``, ``make handoff-b``
+those of revision B to ``build/handoff_b/``, and ``make handoff-125`` those of the 125 MHz grade to
+``build/handoff_125/``, with the grade's spare map (``make spare-map-125``). Each check holds the LEF's pins to the netlist's ports
 and makes sure that every timing model lists every port. The check of revision B also holds its
 ports and LEF pins to the base's, and wants a clean XOR and a spare map with used cells.
 

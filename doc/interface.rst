@@ -498,7 +498,8 @@ any phase between the clocks.
    * - T\ :sub:`acq` 10.0 ns
      - The base grade. A slower ``clk_acq`` takes records of eight samples per beat below 800 MS/s.
    * - T\ :sub:`acq` 8.0 ns
-     - The 125 MHz grade (one gigasample per second). The released views are timed at 10.0 ns only.
+     - The 125 MHz grade (one gigasample per second), ``rast_125``, whose views are timed at 8.0 ns.
+       The base's and revision B's views are timed at 10.0 ns only.
    * - T\ :sub:`disp` 15.0 ns
      - A sweep issues one word every two ``clk_acq`` cycles and the display sends at most one per
        ``clk_disp`` cycle, so the display must drain one word every two ``clk_acq`` cycles for the
