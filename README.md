@@ -7,74 +7,85 @@ in a 512 x 128 raster of 8-bit saturating counters held in eight 1024 x 64 SRAMs
 raster out, read and cleared, on a 75 MHz display clock. The block is one flat level, `rast`, on an
 L-shaped outline around the acquisition controller, with spare cells, full scan and clock gating.
 Revision B is a metal-only stepping of the routed base with a stricter record stall rule and a
-sticky saturation flag (`doc/interface.rst`, section Revision B).
+sticky saturation flag (`doc/interface.rst`, section Revision B). The 125 MHz grade, `rast_125`, is
+the base's RTL with `clk_acq` at 8.0 ns, laid out on its own on the same outline and pins
+(`doc/integration.rst`, section The 125 MHz grade).
 
 ![Routed block](doc/layout.png)
 
-The picture is drawn from the routed GDS of the third closing run, on commit 65ce2a1, whose layout is that of release 1.1 (`make layout-image`).
+The picture is drawn from the routed GDS of the third closing run, on commit 65ce2a1, whose layout is that of release 1.1 (`make layout-image`). The 125 MHz grade's is `doc/layout_125.png` (`make GRADE=125 layout-image`).
 
 ## Status
 
-Both revisions are signed off. The last whole sign-off (`runs/signoff-close.rst`, fourth run) ran
-`make signoff` in a clean clone of commit 84a4717 with an empty `build/` and gave **SIGNOFF PASS**
-on `rast` and on `rast_b`, and every project check passed on both, the antenna decks on the GDS
-included.
+The base and revision B are signed off. The last whole sign-off of both (`runs/signoff-close.rst`,
+fourth run) ran `make signoff` in a clean clone of commit 84a4717 with an empty `build/` and gave
+**SIGNOFF PASS** on `rast` and on `rast_b`, and every project check passed on both, the antenna
+decks on the GDS included. The 125 MHz grade, `rast_125`, gave **SIGNOFF PASS** in its own sign-off
+run on the layout of commit 080e1b4 (`runs/grade-125.rst`); its whole sign-off from a clean
+checkout, beside the other two levels, is the next run of `make signoff`.
 
-**Release 1.1 is commit 3c3166e**, and the chip should take its views. They are still the released
-views: no commit since has changed the RTL, the constraints or the layout scripts. From it,
-`signoff run --release` passed on `signoff/rast.toml` and on `signoff/rast_b.toml`
-(`runs/signoff-close.rst`, section Release 1.1). Release 1.0 (commit 99ea609) passed the same runs,
-but its layouts hold three decap cells beside the router's diodes, which the kit's antenna deck
-marks. Release 1.1 has plain fill cells there and is otherwise the same (`runs/antenna-gds.rst`).
+**Release 1.1 is commit 3c3166e**, and the chip should take its views of the base and revision B.
+No commit since has changed their RTL or layout scripts. The constraint files are now one mode file
+shared by the grades and a period file for each, with the same commands for the base and revision
+B as before. Release 1.0 (commit 99ea609) has three decap cells beside the
+router's diodes, which the kit's antenna deck marks, where release 1.1 has plain fill cells
+(`runs/antenna-gds.rst`).
 
-The testbench changed at commit a35b7ff. The release figures that cross between the clocks are now
+The testbench changed at commit a35b7ff. The release figures that cross between the clocks are
 bounds in both clock periods (`doc/interface.rst`, Release), and every run of both revisions passes
-at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns (`make bench-ratios`).
-With the new bench, the sign-off command's lock, design, bench, coverage, mutant and gate-level
-checks passed on the base at commit 483e475 and on revision B at commit d6772dc, after a better
-test for a mutant that the new bench let through on revision B. `--record` renewed their figures
-in `runs/signoff.csv`, and `signoff run --release` then passed on both with that record
-(`runs/bench-ratios.rst`).
+at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns (`make bench-ratios`,
+`runs/bench-ratios.rst`).
 
 ## Targets and results
 
 Layout, timing, power and size figures come from the reports of the fourth closing run, on commit
 84a4717 (`build/signoff/rast/report.json` and `build/signoff/rast_b/report.json`, with the project's
 own checks where named). Throughput, coverage and mutant figures come from the bench sign-off runs
-on commit 483e475 (base) and d6772dc (revision B). The last column names the run for each row.
+on commit 483e475 (base) and d6772dc (revision B). The grade's figures come from its sign-off run
+("its sign-off run": `signoff run signoff/rast_125.toml -j 8 --record` on the layout that commit
+080e1b4 builds, `build/signoff/rast_125/report.json`) and from the project's checks and reports on
+that layout (`runs/grade-125.rst`). The last column names the run for each row.
 
-| Target | Specification | Base (`rast`) | Revision B (`rast_b`) | Run |
-|---|---|---|---|---|
-| Clock, `clk_acq` | 10.0 ns, setup uncertainty 0.3 ns | setup slack +2.306 ns at slow (1.08 V, 125 C), 5% OCV; +4.069 typical, +4.636 fast | +2.307 ns at slow | closing run on 84a4717 |
-| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.655 ns in the flow's extracted report | +3.654 ns in the ECO's report | closing run on 84a4717, `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt` |
-| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.234 / +0.132 / +0.064 ns | +0.234 / +0.132 / +0.064 ns | closing run on 84a4717 |
-| Scan shift mode | 40 ns, both clocks | setup +28.885 ns at slow (+31.547 typical, +32.299 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.064 ns | setup +28.881 ns, hold +0.064 ns | closing run on 84a4717 |
-| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | closing run on 84a4717 |
-| `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells | unchanged (frozen) | closing run on 84a4717 (`make clock-report`), `runs/hold-sram.rst` |
-| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | bench sign-off on 483e475 and d6772dc (bench `workload`) |
-| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | closing run on 84a4717 |
-| Outline | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | closing run on 84a4717 |
-| Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | closing run on 84a4717 |
-| Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | closing run on 84a4717 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | closing run on 84a4717 |
-| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | closing run on 84a4717, `doc/spares.rst` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | closing run on 84a4717, `runs/antenna-gds.rst` |
-| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | bench sign-off on 483e475 and d6772dc |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | bench sign-off on 483e475 and d6772dc |
-| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | `make bench-ratios` on 483e475 and d6772dc |
-| Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | closing run on 84a4717 |
-| Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | closing run on 84a4717 |
-| GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | closing run on 84a4717 (`make check-xor`) |
+| Target | Specification | Base (`rast`) | Revision B (`rast_b`) | 125 MHz grade (`rast_125`) | Run |
+|---|---|---|---|---|---|
+| Clock, `clk_acq` | 10.0 ns (grade 8.0 ns), setup uncertainty 0.3 ns | setup slack +2.306 ns at slow (1.08 V, 125 C), 5% OCV; +4.069 typical, +4.636 fast | +2.307 ns at slow | +0.571 ns at slow (the SRAM read), +2.047 typical, +2.642 fast; every path class +0.57 ns or more | closing run on 84a4717; grade: its sign-off run, `runs/grade-125.rst` |
+| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.655 ns in the flow's extracted report | +3.654 ns in the ECO's report | met; +3.472 ns in the flow's extracted report | closing run on 84a4717, `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt`, `build/flow_125/final_timing.rpt` |
+| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.234 / +0.132 / +0.064 ns | +0.234 / +0.132 / +0.064 ns | +0.239 / +0.133 / +0.063 ns | closing run on 84a4717; grade: its sign-off run |
+| Scan shift mode | 40 ns, both clocks | setup +28.885 ns at slow (+31.547 typical, +32.299 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.064 ns | setup +28.881 ns, hold +0.064 ns | setup +30.046 ns at slow (+31.429 typical, +32.205 fast); hold +0.063 ns | closing run on 84a4717; grade: its sign-off run |
+| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | met at 8.0 ns; 0.150 ns, 0.009 ns | closing run on 84a4717; grade: its sign-off run |
+| `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells; SRAM clocks 0.69 to 0.85 ns ahead | unchanged (frozen) | skew 0.292 ns; 679 hold cells; SRAM clocks 1.01 to 1.16 ns ahead | `make clock-report` on 84a4717 and on the grade, `runs/hold-sram.rst`, `runs/grade-125.rst` |
+| Reset trees | | the repair's buffer chains: last `clk_acq` reset pin 4.10 ns after the mux, skew 3.20 ns at slow | the base's | a buffer tree from each test-mode mux: last pin 1.12 ns after the mux, skew 0.19 ns; recovery +5.37 ns, removal +0.45 ns | `make timing-classes` on both layouts, `runs/grade-125.rst` |
+| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | 0 over 2,048 at 8.0 ns | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
+| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | 32,077 logic cells, 33,502 synthesized cells | closing run on 84a4717; grade: its sign-off run |
+| Outline and pins | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | same outline and all 159 pins (`make check-pins`) | closing run on 84a4717; grade: its sign-off run |
+| Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | 53.86% placed | closing run on 84a4717; `make GRADE=125 check-floorplan` |
+| Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | 0.056% VDD, 0.052% VSS | closing run on 84a4717; grade: its sign-off run |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | same | closing run on 84a4717; grade: its sign-off run |
+| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | 4.87%, farthest cell 88.4 um, 2,805 spares, none used | closing run on 84a4717, `doc/spares.rst` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | same | closing run on 84a4717, `runs/antenna-gds.rst`; grade: its sign-off run and `make GRADE=125 check-antenna-gds` |
+| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | 100% (502), 100% (241) at 8.0 ns | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20), the base's survivors | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
+| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | the base's runs at 8.0 ns | `make bench-ratios` on 483e475 and d6772dc |
+| Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | 52.57 mW on the workload run at 125 MHz (estimate) | closing run on 84a4717; grade: its sign-off run |
+| Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | | closing run on 84a4717 |
+| GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | | closing run on 84a4717 (`make check-xor`) |
 
 Open items and limits of what was checked:
 
 - Density rules and metal fill are not run, since the chip fills. The drop analysis assumes the
   chip's TopMetal2 pitch (`doc/integration.rst`).
-- The router leaves 69 markers where pins meet the notch of the L (`runs/route-congestion.rst`).
-  The sign-off command's DRC and routing checks pass with them.
+- The router leaves 69 markers where pins meet the notch of the L, in every layout. It treats the
+  notch as an obstruction on every layer, and only moving the notch pins 0.21 um inside the die or
+  a rectangular die cleared them in trials, so the grade, which keeps the base's pins and L, keeps
+  them too (`runs/notch-markers.rst`). The sign-off command's DRC and routing checks pass with them.
 - Surviving mutants and why no port shows them are listed in `tb/README.rst`.
-- The layout and the released views are timed at the nominal clocks only. The bench runs at six
-  pairs of periods (`runs/bench-ratios.rst`).
+- The layout and the released views are timed at the nominal clocks only: `clk_acq` at 10.0 ns for
+  the base and revision B, 8.0 ns for the grade, and `clk_disp` at 13.333 ns for all three. The
+  bench runs at six pairs of periods (`runs/bench-ratios.rst`).
+- The grade is revision A only. Revision B's ECO was made on the base's layout and does not carry
+  over to the grade's cells.
+- `make ci` took 26 minutes with the grade's checks (fresh clone of fa614a0, beside other runs),
+  over the aim of 20.
 
 RTL freeze: commit 7cf8015. The RTL has changed once since, for the synchronizer and reset-mux
 warnings (`runs/synth-warnings.rst`), and bench, coverage, mutants and equivalence were rerun on
@@ -87,7 +98,7 @@ it. Flat timing across a hierarchy does not apply: the block is one flat level.
 | `doc/plan.rst` | The specification: units, pipeline, credit loop, memories, clocks, floorplan, revision B |
 | `doc/interface.rst` | Ports, packets, registers, ordering, resets and release figures, revision B |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
-| `doc/integration.rst` | Outline, pins, supply feed, clocks, port budgets, hand-off views of both revisions |
+| `doc/integration.rst` | Outline, pins, supply feed, clocks, port budgets, hand-off views of both revisions and of the 125 MHz grade |
 | `doc/spares.rst` | Spare-cell groups, the spares each ECO used and those left |
 | `runs/` | Run table (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and run records |
 | `formal/README.rst` | The protocol models |
@@ -106,7 +117,7 @@ the `signoff` command, which is the project's sign-off. The IHP SG13G2 kit is re
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off command's lock, design, bench, mutant and coverage checks, its bench on revision B, the clock-pair runs, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks |
+| `make ci` | The test command: the sign-off command's lock, design, bench, mutant and coverage checks, its bench on revision B, the clock-pair runs, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks, then the 125 MHz grade's lock, design and bench checks, flow through placement, equivalence and early sign-off |
 | `make bench`, `make bench-b` | The testbench's runs on the base, or on revision B's patched RTL and bench |
 | `make bench-random-start` | The reset runs from three random two-state starts |
 | `make bench-ratios`, `make bench-ratios-bad` | Every run of both revisions at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns, with a table of pass or fail; the `-bad` target runs the base runs on a copy whose display reset synchronizer has one stage more, and must fail |
@@ -116,7 +127,11 @@ the `signoff` command, which is the project's sign-off. The IHP SG13G2 kit is re
 | `make eco`, `make eco-eq` | Both ECO scripts on the routed base, each change alone and both, with their equivalence proofs |
 | `make synth-b`, `make spare-map` | Revision B's RTL synthesized alone, and the spare-cell map |
 | `make handoff`, `make handoff-b` | The hand-off views of the base in `build/handoff/` and of revision B in `build/handoff_b/` |
+| `make GRADE=125 ...`, `make gds-125`, `make handoff-125` | Any target of the flow for the 125 MHz grade, in its own folders (`build/synth_125`, `build/flow_125`, `build/handoff_125`) with the settings of `flow/grade_125.mk` |
+| `make check-pins`, `make check-pins-bad` | The grade's abstract against the base's, outline and every pin; the `-bad` target moves one pin and must fail |
+| `make baseline-125`, `make timing-classes` | The routed base timed at 8.0 ns by the sign-off command's timing checks, and the worst path of each class of a routed layout |
+| `make spare-map-125` | The grade's spare map and its picture |
 | `make model` | The protocol models (outside CI) |
-| `make signoff` | Every stage from a clean checkout to both revisions' GDS, the whole sign-off of `rast` and `rast_b`, and the project's own checks on each |
+| `make signoff` | Every stage from a clean checkout to the GDS of the base, revision B and the 125 MHz grade, the whole sign-off of `rast`, `rast_b` and `rast_125`, and the project's own checks on each |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the committed files.
