@@ -34,3 +34,9 @@ revision B signoff run --release after the bench change (fe12211),2.307,0.000,0.
 125 MHz grade: reset trees kept; tap reach 1400 um (stopped behind the tree: bank 0 SRAM clock lead 0.85 ns),,,,,,
 125 MHz grade third run: tap reach 2000 um (extracted flow report),0.545,0.000,0.075,5,69,
 125 MHz grade sign-off (signoff run --record on the third run),0.571,0.000,0.063,0,0,938137
+fifth closing run: make signoff from a clean clone of 48aaecd (base),2.306,0.000,0.064,0,0,924352
+fifth closing run: make signoff from a clean clone of 48aaecd (revision B),2.307,0.000,0.064,0,0,924352
+fifth closing run: make signoff from a clean clone of 48aaecd (125 MHz grade),0.571,0.000,0.063,0,0,938137
+release 1.2 (48aaecd): signoff run --release on rast_125,0.571,0.000,0.063,0,0,938137
+release 1.2 (48aaecd): signoff run --release on rast,2.306,0.000,0.064,0,0,924352
+release 1.2 (48aaecd): signoff run --release on rast_b,2.307,0.000,0.064,0,0,924352

@@ -210,6 +210,43 @@ and +0.074 ns hold at fast before and after each ECO, and the sign-off command r
 the notch of the L are the same before and after (``runs/route-congestion.rst``), and no antenna
 violation was found before or after.
 
+Fifth run: commit 48aaecd, three levels
+---------------------------------------
+
+Commit 48aaecd adds the 125 MHz grade, ``rast_125``, as a third level (``runs/grade-125.rst``);
+the commits after 080e1b4 change only records and documents. We ran ``make signoff
+SIGNOFF_FLAGS="-j 12" ANTENNA_THREADS=6`` in a fresh clone of it with an empty ``build/``, in 2 h
+36 min. It built all three levels to GDS, ECOs included, ran the sign-off command on each and then
+the project's checks on each, and ended with status 0::
+
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rast_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    base:  check_floorplan: 9 passed, 0 failed (53.81%, spares 4.89%, farthest 86.6 um)
+           SCAN PASS: 8 chains, lengths 1276 1276 1277 1276 1277 1276 1277 105, 9040 flops
+           XCHECK PASS on RTL and routed netlist, tests both, acq, disp
+           ANTENNA PASS: 0 markers in 31 rules (kit deck and strict copy)
+    rev B: SCAN PASS (same chains); XCHECK PASS on the routed netlist, tests both, acq, disp
+           XOR: CLEAN below Metal1 on 5 front-end layers and 5 other layers
+           ANTENNA PASS: 0 markers in 31 rules (kit deck and strict copy)
+    grade: check_floorplan: 9 passed, 0 failed (53.86%, spares 4.87%, farthest 88.4 um)
+           clock report: clk_acq skew 0.292 ns at slow, SRAM leads 1.01 to 1.16 ns
+           SCAN PASS (same chains); XCHECK PASS on RTL and routed netlist, tests both, acq, disp
+           ANTENNA PASS: 0 markers in 31 rules (kit deck and strict copy)
+    PINS PASS: build/handoff_125/rast.lef has the outline and the 159 pins (229 shapes) of
+               build/handoff/rast.lef, each on the same layers and places
+    check-pins-bad: PINS FAIL on the moved pin rec_valid, as it must
+
+``record`` was compared on each level, 21 of 21 figures within 2% of ``runs/signoff.csv``. The
+grade's row had been written by ``signoff run signoff/rast_125.toml -j 8 --record`` on the layout of
+commit 080e1b4; the clean run's setup (+0.571 ns), hold (+0.063 ns), power (52.57 mW), cell area
+and cell count equal that run's. The base's routed DEF has the SHA-256 of the one that commit
+57ca785 builds (91ab9282...), whose layout scripts and settings are release 1.1's, so splitting the
+constraint files and the grade's flow changes left the base as it was. The grade's routed DEF
+(1ea2da6a...) is the one that ``runs/grade-125.rst`` describes. The base's and revision B's setup,
+hold, power and area equal the fourth run's.
+
 Release 1.0
 -----------
 
@@ -240,6 +277,25 @@ then ``signoff run signoff/rast_b.toml --release -j 8`` passed, in 15 and 23 min
 
 Release 1.1 differs from release 1.0 only in the three fill cells beside the router's diodes,
 which are plain fill cells in place of decap cells, in both revisions.
+
+Release 1.2
+-----------
+
+From commit 48aaecd, in the clone and build of the fifth run, ``signoff run signoff/rast_125.toml
+--release -j 8``, then ``signoff/rast.toml`` and ``signoff/rast_b.toml`` the same way, one at a
+time, each with its own ``--out``, passed in 18, 16 and 24 minutes::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.2 adds the 125 MHz grade and carries the base and revision B of release 1.1.
+In the same build, ``make handoff handoff-b handoff-125`` then wrote the three levels' views, and
+each view check ended with "HANDOFF: views consistent"; the grade's functional SDC sets
+``acq_period`` to 8.0.
 
 Not run
 -------

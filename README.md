@@ -17,19 +17,21 @@ The picture is drawn from the routed GDS of the third closing run, on commit 65c
 
 ## Status
 
-The base and revision B are signed off. The last whole sign-off of both (`runs/signoff-close.rst`,
-fourth run) ran `make signoff` in a clean clone of commit 84a4717 with an empty `build/` and gave
-**SIGNOFF PASS** on `rast` and on `rast_b`, and every project check passed on both, the antenna
-decks on the GDS included. The 125 MHz grade, `rast_125`, gave **SIGNOFF PASS** in its own sign-off
-run on the layout of commit 080e1b4 (`runs/grade-125.rst`); its whole sign-off from a clean
-checkout, beside the other two levels, is the next run of `make signoff`.
+All three levels are signed off. The last whole sign-off (`runs/signoff-close.rst`, fifth run) ran
+`make signoff` in a clean clone of commit 48aaecd with an empty `build/` and gave **SIGNOFF PASS**
+on `rast`, `rast_b` and `rast_125`, and every project check passed on each, the antenna decks on
+the GDS and the grade's pin comparison included.
 
-**Release 1.1 is commit 3c3166e**, and the chip should take its views of the base and revision B.
-No commit since has changed their RTL or layout scripts. The constraint files are now one mode file
-shared by the grades and a period file for each, with the same commands for the base and revision
-B as before. Release 1.0 (commit 99ea609) has three decap cells beside the
-router's diodes, which the kit's antenna deck marks, where release 1.1 has plain fill cells
-(`runs/antenna-gds.rst`).
+**Release 1.2 is commit 48aaecd.** It adds the 125 MHz grade, `rast_125`, and carries the base and
+revision B of release 1.1 unchanged: the base's routed DEF rebuilds byte for byte, and both
+revisions' sign-off figures equal the recorded ones. From it, `signoff run --release` passed on
+`signoff/rast_125.toml`, `signoff/rast.toml` and `signoff/rast_b.toml` (`runs/signoff-close.rst`,
+section Release 1.2). The chip takes the base's and revision B's views as before (`make handoff`,
+`make handoff-b`), and the grade's from `make handoff-125`.
+
+Release 1.1 (commit 3c3166e) holds the same base and revision B. Release 1.0 (commit 99ea609) has
+three decap cells beside the router's diodes, which the kit's antenna deck marks, where release 1.1
+has plain fill cells (`runs/antenna-gds.rst`).
 
 The testbench changed at commit a35b7ff. The release figures that cross between the clocks are
 bounds in both clock periods (`doc/interface.rst`, Release), and every run of both revisions passes
@@ -43,8 +45,9 @@ Layout, timing, power and size figures come from the reports of the fourth closi
 own checks where named). Throughput, coverage and mutant figures come from the bench sign-off runs
 on commit 483e475 (base) and d6772dc (revision B). The grade's figures come from its sign-off run
 ("its sign-off run": `signoff run signoff/rast_125.toml -j 8 --record` on the layout that commit
-080e1b4 builds, `build/signoff/rast_125/report.json`) and from the project's checks and reports on
-that layout (`runs/grade-125.rst`). The last column names the run for each row.
+080e1b4 builds, `build/signoff/rast_125/report.json`, whose setup, hold, power, area and cells equal the fifth closing
+run's on release 1.2) and from the project's checks and reports on that layout
+(`runs/grade-125.rst`). The last column names the run for each row.
 
 | Target | Specification | Base (`rast`) | Revision B (`rast_b`) | 125 MHz grade (`rast_125`) | Run |
 |---|---|---|---|---|---|
@@ -84,8 +87,8 @@ Open items and limits of what was checked:
   bench runs at six pairs of periods (`runs/bench-ratios.rst`).
 - The grade is revision A only. Revision B's ECO was made on the base's layout and does not carry
   over to the grade's cells.
-- `make ci` took 26 minutes with the grade's checks (fresh clone of fa614a0, beside other runs),
-  over the aim of 20.
+- `make ci` took 26 and 27 minutes with the grade's checks (fresh clones of fa614a0 and 48aaecd,
+  each beside another run), over the aim of 20.
 
 RTL freeze: commit 7cf8015. The RTL has changed once since, for the synchronizer and reset-mux
 warnings (`runs/synth-warnings.rst`), and bench, coverage, mutants and equivalence were rerun on
