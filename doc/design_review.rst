@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work, by reading and by small cycle models of concrete
 cases. A second reading of the plan added cases S1 to S4. Each row gives the failing case, its
-severity, what we changed, and the test or run that covers it. "Open" in the last column means the
+severity, what was changed, and the test or run that covers it. "Open" in the last column means the
 covering test or run has not passed yet.
 
 .. list-table::

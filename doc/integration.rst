@@ -88,7 +88,7 @@ south, ``VDD`` and ``VSS`` alternating. The chip's TopMetal2 grid must cross the
 stacks at each crossing of the same net.
 
 The drop analysis of the block is fed at those crossings, not over whole straps, so that it shows
-the drop the block will see in the chip. We assume TopMetal2 straps east to west at a 150 um pitch,
+the drop the block will see in the chip. The analysis assumes TopMetal2 straps east to west at a 150 um pitch,
 the first at 75 um from the block's south edge (``POWER_FEED_PITCH`` and ``POWER_FEED_OFFSET`` in
 the Makefile). That gives 486 feed points on each net. A coarser chip grid needs the analysis to
 be run again with its pitch. The limit of 3% static drop per rail applies to the block alone here.
@@ -100,12 +100,12 @@ Fill and density
 ----------------
 
 The block's rows are closed with filler cells, but the block carries no metal, active or poly
-fill, and we have not run the kit's density rules on it. The chip fills the whole die, the block
+fill, and the kit's density rules have not been run on it. The chip fills the whole die, the block
 included, and checks density there.
 
 Fill inside the block's outline must be the same in both steppings on every layer below Metal1
-(active and poly fill), or the chip's B stepping would need new front-end masks. We suggest that the
-chip keeps its front-end fill of the base and fills only metal again for revision B.
+(active and poly fill), or the chip's B stepping would need new front-end masks. The chip should
+keep its front-end fill of the base and fill only metal again for revision B.
 
 Antennas
 --------

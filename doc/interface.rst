@@ -335,7 +335,7 @@ and the front end holds for one of those cycles. Full-height columns at N = 16 t
 expander one every three cycles at best, with two words for every bank, while a bank retires one word
 every two cycles.
 
-We count the credits of a bank along the plan's credit loop. Its first credit comes back L = 6 or 7
+The credits of a bank are counted along the plan's credit loop. Its first credit comes back L = 6 or 7
 cycles after its first word, and one more every two cycles after that. From a count of D = 7 the
 18th word finds no credit when L is 6, and the 16th when L is 7. The expander thus waits for credits
 at the second word of the ninth or the eighth tall column of a burst that starts from an idle block.

@@ -5,7 +5,7 @@ The sign-off command's antenna check reads the router's own model, and its DRC r
 and extra rules but not the kit's antenna deck. Neither sees a long wire into an SRAM input, since
 the SRAM's abstract carries no antenna values. The flow puts a diode beside each driven SRAM input
 for that reason (``runs/route-first.rst``), but the GDS had not been run through an antenna deck.
-We ran two decks in KLayout on the routed GDS of the closing run (clean clone of e52a0aa), at four
+Two decks were run in KLayout on the routed GDS of the closing run (clean clone of e52a0aa), at four
 threads each:
 
 - the kit's ``antenna.drc`` as installed;

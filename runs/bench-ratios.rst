@@ -1,8 +1,8 @@
 Testbench at other clock periods
 ================================
 
-The next speed grade runs ``clk_acq`` at 8.0 ns (125 MHz) with ``clk_disp`` still at 13.333 ns. We
-ran the bench of commit 84a4717 with a copy of ``design.json`` at ``clk_acq`` 8.0 ns
+The next speed grade runs ``clk_acq`` at 8.0 ns (125 MHz) with ``clk_disp`` still at 13.333 ns. The
+bench of commit 84a4717 ran with a copy of ``design.json`` at ``clk_acq`` 8.0 ns
 (``signoff run ... --only design,bench``). Eight runs passed, with ``stall_cycles`` 0 over 2,048
 columns and ``tall_burst_stall_cycles`` 6, and three failed on release figures that the interface
 document gave at the nominal clocks only::
@@ -17,9 +17,9 @@ edges of one clock along a path that starts in the other.
 Bounds
 ------
 
-We followed each path through the RTL (reset synchronizers, the two-stage request synchronizers,
-the FIFO's Gray pointers) and wrote its release figure as a range over every phase between the
-clocks, in both periods (``doc/interface.rst``, Release). With T\ :sub:`acq` and T\ :sub:`disp` the
+Each path was followed through the RTL (reset synchronizers, the two-stage request synchronizers,
+the FIFO's Gray pointers), and its release figure was written as a range over every phase between
+the clocks, in both periods (``doc/interface.rst``, Release). With T\ :sub:`acq` and T\ :sub:`disp` the
 periods:
 
 .. list-table::
@@ -140,9 +140,9 @@ Sign-off checks with the new bench
 ----------------------------------
 
 In a fresh clone of commit 483e475 with an empty ``build/`` (synthesis, the flow to GDS, both ECOs
-and revision B's synthesis rebuilt first), we ran
+and revision B's synthesis rebuilt first),
 ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants,gatesim --record -j 6``
-on ``rast`` and then on ``rast_b``::
+ran on ``rast`` and then on ``rast_b``::
 
     PASS  coverage     3 of 3 items passed, 332 s
     PASS  bench        15 of 15 items passed, 337 s
@@ -223,8 +223,8 @@ With the change in every bank, all sixteen words failed. The sign-off mutant che
 with survivors 2, 3, 11, 95, 105 and 110 as before the bench change. ``make bench-ratios`` passed
 138 of 138 runs with the new check.
 
-We reran ``signoff run signoff/rast_b.toml --only lock,design,bench,coverage,mutants,gatesim
---record -j 6`` on commit d6772dc in the same clone and build::
+``signoff run signoff/rast_b.toml --only lock,design,bench,coverage,mutants,gatesim
+--record -j 6`` ran again on commit d6772dc in the same clone and build::
 
     PASS  bench        16 of 16 items passed, 700 s
     PASS  coverage     3 of 3 items passed, 701 s

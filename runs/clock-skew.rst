@@ -2,8 +2,8 @@ Skew of clk_acq after routing
 =============================
 
 The first routed base read a ``clk_acq`` skew of 0.338 ns at the slow corner (extracted) against
-0.185 ns after the tree (estimated from the placement). We compared every register's clock arrival
-at the two stages, grouped by branch, to find where the spread grows.
+0.185 ns after the tree (estimated from the placement). Every register's clock arrival
+was compared at the two stages, grouped by branch, to find where the spread grows.
 
 Where it grows
 --------------
@@ -36,7 +36,7 @@ where wire delay dominates a branch.
 
 The cause is the estimate. The extracted clock wires of the routed base average 0.66 ohm and
 0.116 fF per um, while the placement estimate prices them at the signal wire figures, 2.07 ohm and
-0.173 fF per um (the router ignores ``set_wire_rc -clock`` for this, which we saw: three clock
+0.173 fF per um (the router ignores ``set_wire_rc -clock`` for this, which was observed: three clock
 figures gave the same arrivals). The tree is balanced against wire delays three times too long.
 
 Two tries
@@ -61,7 +61,7 @@ Both start from the same placement and run to the extracted final database.
      - 0.743 ns
 
 Neither try helps: with estimates nearer the extraction, the tree builder chose deeper trees with
-later, less even arrivals. We keep the tree's settings. The skew stays well inside what sign-off
+later, less even arrivals. The tree's settings are kept. The skew stays well inside what sign-off
 judges (the port registers' spread and the slack), and hold has +0.190 ns (slow) and +0.074 ns
 (fast) on the new base. The first place to look, if the floorplan moves, is still the spare flops'
 leaf nets.

@@ -1,9 +1,9 @@
 Revision B: XOR, frozen table and hand-off views
 ================================================
 
-We checked the revision B database that the ECO scripts in ``eco/`` wrote on the routed base of
-``runs/route-first.rst`` (``build/flow/final.*``), together with the databases of each change
-alone. The runs below used four threads.
+The revision B database that the ECO scripts in ``eco/`` wrote on the routed base of
+``runs/route-first.rst`` (``build/flow/final.*``) was checked, together with the databases of
+each change alone. The runs below used four threads.
 
 GDS XOR
 -------

@@ -1,7 +1,7 @@
 Saturation flag and REVISION 0xB0 as a metal-only ECO
 =====================================================
 
-We ran ``eco/flag.tcl`` twice with ``make eco-flag eco-b eco-eq``, on 4 threads: on the routed base
+``eco/flag.tcl`` ran twice with ``make eco-flag eco-b eco-eq``, on 4 threads: on the routed base
 alone (``build/eco/flag``), and on the result of the stall ECO (``build/eco/b``, revision B). As in
 ``runs/eco-stall.rst``, the base predates the current RTL only in the reset bypass, and make took it
 as it stands. Each layout stage took about 9 s, each GDS about 7 s and each proof 15 to 18 s.

@@ -1,9 +1,9 @@
 Revision B patches on the base bench
 ====================================
 
-We applied ``eco/stall.patch``, ``eco/flag.patch`` and both in order to copies of the RTL
-(``make eco-rtl``, into ``build/eco/rtl_stall``, ``rtl_flag`` and ``rtl_b``) and ran the eleven runs of
-the base testbench on each copy, with the simulator at zero delay as ``make bench`` does. The bench
+``eco/stall.patch``, ``eco/flag.patch`` and both in order were applied to copies of the RTL
+(``make eco-rtl``, into ``build/eco/rtl_stall``, ``rtl_flag`` and ``rtl_b``), and the eleven runs of
+the base testbench ran on each copy, with the simulator at zero delay as ``make bench`` does. The bench
 is written for the base, so it expects ``REVISION`` to read 0xA0 and knows nothing of the stall
 terms. A second pass ran the flag and combined copies against a scratch copy of the reference model
 whose ``REVISION_VALUE`` reads 0xB0. That copy is not committed.

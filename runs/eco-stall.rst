@@ -1,7 +1,7 @@
 Revision B stall rule as a metal-only ECO
 ========================================
 
-We ran ``eco/stall.tcl`` on the routed base (``build/flow/final.odb``) with ``make eco-stall eco-eq``
+``eco/stall.tcl`` ran on the routed base (``build/flow/final.odb``) with ``make eco-stall eco-eq``
 on 4 threads. The base on this machine was routed from the RTL one step before the current one,
 which differs only in the reset synchronizer's test-mode bypass, so make was told to take the
 base as it stands (``-o build/flow/final.odb``). In functional mode, with ``scan_mode`` at 0, the

@@ -1,8 +1,8 @@
 Baseline of the 125 MHz grade: the routed base at 8.0 ns
 ==========================================================
 
-We timed the routed base of release 1.1 with ``clk_acq`` at 8.0 ns, to see what a 125 MHz grade has
-to change and what it can keep. Nothing was rebuilt for it. The layout is ``build/flow/final`` from
+The routed base of release 1.1 was timed with ``clk_acq`` at 8.0 ns, to see what a 125 MHz grade
+has to change and what it can keep. Nothing was rebuilt for it. The layout is ``build/flow/final`` from
 a clean ``make gds`` of commit 57ca785, whose layout scripts and settings are those of release 1.1
 (``runs/signoff-close.rst``), and its flow report gave the recorded +2.291 ns at 10.0 ns. The
 sign-off command timed it with the grade's configuration and only the layout swapped in::

@@ -3,9 +3,9 @@ The 125 MHz grade: layout and closure
 
 ``rast_125`` is revision A's RTL with ``clk_acq`` at 8.0 ns, on the base's outline, pins,
 floorplan, grid and spares. The baseline (``runs/grade-125-baseline.rst``) showed that the routed
-base already meets 8.0 ns, with three classes under the aim of 0.4 ns. We changed four settings of
-the layout (``flow/grade_125.mk``) and added reset trees. Every run below is ``make GRADE=125 gds``
-on 8 threads from the same RTL, and each took under two minutes from synthesis to GDS.
+base already meets 8.0 ns, with three classes under the aim of 0.4 ns. Four settings of
+the layout (``flow/grade_125.mk``) were changed, and reset trees were added. Every run below is
+``make GRADE=125 gds`` on 8 threads from the same RTL, and each took under two minutes from synthesis to GDS.
 
 Runs
 ----
@@ -18,7 +18,7 @@ out at the base's die, 2,750.40 um on a side, at 52.98% with spares. The clock t
     FLOW-ERROR: g_bank\[0\].u_bank.u_sram.u_macro clock lead is off by more than 0.15 ns
 
 Bank 0 stands at the southwest corner, and within the base's tap reach of 800 um the earliest tap
-of the tree left it 0.82 ns ahead. We tried the tree stage alone on the same placement at 1,400 um
+of the tree left it 0.82 ns ahead. The tree stage was tried alone on the same placement at 1,400 um
 and then at 2,000 um. At 1,400 um every SRAM found a tap on this placement but not on the next one,
 where bank 0 was again at 0.85 ns. At 2,000 um bank 0 takes a first-level tap and every SRAM lies
 between 1.01 and 1.10 ns (the flow's estimate), so the grade uses 2,000 um.
@@ -29,7 +29,7 @@ resized their buffers, added 49 more and put leaf buffers behind one another, so
 buffers and nets are now set dont_touch once built, with a ``buf_16`` root beside each mux. The
 next run, with the trees kept, stopped behind the tree with bank 0 at 0.85 ns.
 
-Third run, at 2,000 um: the layout that the grade signs off. We judged it at each stage before routing. At
+Third run, at 2,000 um: the layout that the grade signs off. It was judged at each stage before routing. At
 placement, with ideal clocks and the synthesized netlist unrepaired, ``clk_acq`` read -0.448 ns.
 Behind the tree it read -0.616 ns before the repair and +0.523 ns after it, and at global route
 +0.486 ns. The flow report after extraction::
@@ -96,10 +96,10 @@ Delay cells among them                  478                   104
 ``clk_acq`` mean insertion, slow        1.679 ns              1.945 ns
 ======================================  ====================  ====================
 
-The leads and the tree figures are those of ``make clock-report``. We counted hold cells by
+The leads and the tree figures are those of ``make clock-report``. Hold cells were counted by
 following each hold cell's output to the first pin that is not another hold cell. The larger lead
 takes 224 hold cells off the SRAM data inputs. The scan inputs took 240 more. The grade's tree has
-more skew, and a scan link has no logic to absorb it, but we did not trace those paths one by one.
+more skew, and a scan link has no logic to absorb it, but those paths were not traced one by one.
 
 Reset trees
 -----------

@@ -2,14 +2,14 @@ Hold repair into the SRAM data inputs
 =====================================
 
 The first routed base carried 3,265 hold buffers, 3,103 of them on chains into SRAM inputs, about
-390 per SRAM where the plan expected about 74. We traced them by pin class, found the cause in the
-clock plan, and changed the lead and the repair settings. Every run below starts from the same
+390 per SRAM where the plan expected about 74. They were traced by pin class, the cause was found in
+the clock plan, and the lead and the repair settings were changed. Every run below starts from the same
 placement of the RTL at 0955b42, on 4 threads, and goes to the extracted final database.
 
 Where the buffers were
 ----------------------
 
-We walked back from every SRAM input through the hold cells in front of it.
+Every SRAM input was followed back through the hold cells in front of it.
 
 .. list-table::
    :header-rows: 1

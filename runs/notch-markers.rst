@@ -4,7 +4,7 @@ Router markers at the notch pins
 Detailed routing of every layout leaves 69 markers, one at each record pin on the two inner edges of
 the notch: 35 on Metal3 along the notch's west edge (x = 1,375.20 um) and 34 on Metal2 along its
 south edge (y = 1,375.20 um). The 160 pins on the die's outer edges, placed the same way, have none.
-The sign-off command's routing and DRC checks pass with them. We looked for the cause, and for a way
+The sign-off command's routing and DRC checks pass with them. The cause was sought, together with a way
 to remove it in the 125 MHz grade without moving a pin.
 
 Cause
@@ -23,7 +23,7 @@ under which pins are exempt.
 Trials
 ------
 
-We built a small L-shaped test case with the block's site, tracks and pin sizes: a 100.8 um die with
+A small L-shaped test case was built with the block's site, tracks and pin sizes: a 100.8 um die with
 its northeast quarter cut, five buffers, two Metal3 pins on the notch's west edge, two Metal2 pins
 on its south edge and six on the outer edges, routed on Metal2 to Metal5. Each trial takes a fraction
 of a second.

@@ -1,9 +1,9 @@
 First placement
 ===============
 
-We placed the depth-7 netlist of the first synthesis (33,533 cells, 8,731 registers, 660,917 um2 of
-standard cells) with ``make place check-floorplan``, on 4 threads. The flow ran from the floorplan
-through the scan swap, the power grid, timing-driven global placement, the spares, the scan stitch,
+The depth-7 netlist of the first synthesis (33,533 cells, 8,731 registers, 660,917 um2 of
+standard cells) was placed with ``make place check-floorplan``, on 4 threads. The flow ran from the
+floorplan through the scan swap, the power grid, timing-driven global placement, the spares, the scan stitch,
 placement repair and legalization in about a minute. Timing is at the slow corner (1.08 V, 125 C)
 under the functional constraints, with their 5% derates and setup uncertainties, ideal clocks and
 wires estimated from the placement.
@@ -55,11 +55,11 @@ The global route of a copy, with the layer adjustments of 0.65 (Metal2), 0.5 (Me
 
 The global placer's own estimate is milder (top 1% of bins at 0.98 of its target). The tightest
 places lie over the SRAMs, next to their pin edges. On the previous synthesis (depth 6), placed from
-the kit's own LEF before we moved to the platform's copy, target densities of 0.35, 0.45 and 0.6,
+the kit's own LEF before the move to the platform's copy, target densities of 0.35, 0.45 and 0.6,
 with and without routability-driven placement, all gave 26% to 29% of the die by the same estimate.
 Routing obstructions over the SRAMs on Metal2 to Metal4 left it at 26%. A full global route of that
 placement reported 22% with these adjustments and 21% with a uniform adjustment of 0.3. The cause
-is therefore not the placement density. We have not routed the block yet, so whether the detailed
+is therefore not the placement density. The block has not been routed yet, so whether the detailed
 router closes it is open.
 
 Not checked

@@ -2,7 +2,7 @@ Routing congestion of the first placement
 ==========================================
 
 The routing estimate of the first placement (``runs/place-first.rst``) put 27% of the die over
-the comfortable fill. We ran a full global route of that placement on Metal2 to Metal5, with the
+the comfortable fill. A full global route of that placement ran on Metal2 to Metal5, with the
 tracks of the floorplan (0.48 um by 0.42 um) and the layer adjustments of 0.65 (Metal2), 0.5
 (Metal3) and 0.15 (Metal4, Metal5), on 8 threads. It ended with heavy overflow:
 
@@ -22,13 +22,13 @@ place, near (245, 1886) um, and reported 14.19 m of wire for 44,659 nets.
 Where and what
 --------------
 
-We binned the gcells that overflow into squares of 240 um. Nearly all of them lie in the logic
+The gcells that overflow were binned into squares of 240 um. Nearly all of them lie in the logic
 band east of the west SRAM column, x from 720 to 1,440 um and y from 480 to 2,160 um, and most
 are vertical. The SRAMs themselves, the channels between facing SRAMs, the pin edges and the
 notch corner carry almost none. The Metal5 straps over the SRAMs (2 um every 20 um) were not
 involved, since Metal5 stayed at a third of its capacity.
 
-We then counted the nets that cross horizontal cut lines through the band, by the bounding box
+The nets that cross horizontal cut lines through the band were then counted, by the bounding box
 of their pins. Nets named ``net*`` (buffers added by the placement repair) and the coalescer
 registers dominated every cut, with 2,083 nets across y = 1,800 um. 1,888 two-pin nets spanned
 over 600 um vertically, up to 1.9 mm. Each of them joined a repair buffer to the scan input
@@ -49,7 +49,7 @@ Fix
 ---
 
 ``flow/scan_stitch.tcl`` now sorts by x first and by stripe last, so chains follow the stripes.
-We stitched the same global placement again and routed it globally with the same settings:
+The same global placement was stitched again and routed globally with the same settings:
 
 ================================  ==============  ==============
 Figure                            x order (bug)   stripe order

@@ -1,13 +1,13 @@
 First routed block
 ==================
 
-We took the current netlist (33,620 cells after synthesis, 661,630 um2) through the whole flow
+The current netlist (33,620 cells after synthesis, 661,630 um2) went through the whole flow
 with ``make gds``: placement with the scan stitch fixed (``runs/route-congestion.rst``), the clock
 trees, global and detailed routing on Metal2 to Metal5, fill cells, extraction and the GDS. The
 stages from the clock tree on ran on 8 threads. The floorplan to the placement took 10 s, and the
 clock tree to the GDS under a minute, 4 to 9 s of it in detailed routing.
 
-We routed the block three times. The first run decided the size of the clock clusters. The
+The block was routed three times. The first run decided the size of the clock clusters. The
 second met timing in the flow but failed sign-off's electrical check, which decided the port
 buffers, the repair on global routes and the SRAM outputs. The third is the block as it stands.
 
@@ -42,8 +42,8 @@ the slow corner, and by 0.205 to 0.230 ns at the fast corner.
 Sign-off's electrical check
 ---------------------------
 
-On the second run the flow's own timing was met at both corners, and we ran ``signoff run
---only slack,clocks,electrical``. Slack and clocks passed, electrical failed:
+On the second run the flow's own timing was met at both corners, and ``signoff run
+--only slack,clocks,electrical`` was run. Slack and clocks passed, electrical failed:
 
 - 9 flop outputs over their capacitance limit of 300 fF, the worst
   ``u_readout.pair_data[215]`` at 323.6 fF. These drive long wires of the read-return tree, and
@@ -103,8 +103,8 @@ Global route usage        23.9%      20.0%      16.2%      10.0%
 
 Detailed routing left 69 markers, one at each pin on the two edges of the notch. The flow's
 router counts the area outside the notch as an obstruction, and each pin touches it along its
-outer edge (a marker of zero area). We moved the pins 5 nm inside as a trial, and the markers
-became spacing markers against the same edge, so we left the pins where the floorplan places
+outer edge (a marker of zero area). The pins were moved 5 nm inside as a trial, and the markers
+became spacing markers against the same edge, so the pins were left where the floorplan places
 them. Sign-off's routing check passed all its items on the second and third runs, so these
 markers are the flow router's alone.
 

@@ -1,7 +1,7 @@
 Closing sign-off of both revisions
 ==================================
 
-We ran ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` three times, each time in a fresh clone
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` ran three times, each time in a fresh clone
 beside the working tree (so that the lock check is judged) with an empty ``build/``. The make synthesized the
 RTL, ran the flow to the routed GDS, applied both ECO scripts to the routed base with their
 equivalence proofs, synthesized revision B's patched RTL, made the B bench copy, and then ran the
@@ -20,9 +20,9 @@ expected the base's ``REVISION`` value::
     XCHECK FAIL: test both, 2 errors
 
 The design answered 0xB0 as revision B must. The make also stopped at that failure, so the XOR check
-did not run in it. We gave the check the expected revision (``CHECK_REVISION``, b0 for revision B)
-and made ``make signoff`` run every own check with ``make -k``, so that one failure no longer hides
-the others (commit c596291). The sign-off figures of this run were recorded in
+did not run in it. The check was given the expected revision (``CHECK_REVISION``, b0 for revision
+B), and ``make signoff`` was changed to run every own check with ``make -k``, so that one failure no
+longer hides the others (commit c596291). The sign-off figures of this run were recorded in
 ``runs/signoff.csv`` (commit e52a0aa).
 
 Second run: commit e52a0aa
@@ -71,7 +71,7 @@ Third run: commit 65ce2a1
 The kit's antenna deck, which the sign-off DRC leaves out, marked three decap cells that the router
 had placed beside its own diodes (``runs/antenna-gds.rst``). The flow now places every fill cell
 again after the route, and ``make signoff`` runs the kit's antenna deck and a stricter copy on both
-revisions' GDS (``make check-antenna-gds``). We ran ``make signoff SIGNOFF_FLAGS="-j 8 --record"``
+revisions' GDS (``make check-antenna-gds``). ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` ran
 again in a fresh clone of commit 65ce2a1 with an empty ``build/``. It took 104 minutes and ended with
 exit 0::
 
@@ -97,9 +97,9 @@ Two figures in the table of this record and in the README were not those of the 
 command's report: the scan shift setup slack, given as
 +30.20 ns where ``report.json`` reads +28.885 ns (the path-delay bound from ``rst_acq_n`` through
 the test-mode bypass to the coalescer flops' resets), and the fast setup slack, given as 4.650 ns
-where it reads 4.636 ns. The reports of the third run were gone, so we ran
-``make signoff SIGNOFF_FLAGS="-j 8"`` once more in a fresh clone of commit 84a4717 with an empty
-``build/``. The commits after 65ce2a1 change only documents, records and the picture, so the layout
+where it reads 4.636 ns. The reports of the third run were gone, so
+``make signoff SIGNOFF_FLAGS="-j 8"`` ran once more in a fresh clone of commit 84a4717 with an
+empty ``build/``. The commits after 65ce2a1 change only documents, records and the picture, so the layout
 is the same. It took 111 minutes beside other runs and ended with no error::
 
     SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -214,8 +214,8 @@ Fifth run: commit 48aaecd, three levels
 ---------------------------------------
 
 Commit 48aaecd adds the 125 MHz grade, ``rast_125``, as a third level (``runs/grade-125.rst``);
-the commits after 080e1b4 change only records and documents. We ran ``make signoff
-SIGNOFF_FLAGS="-j 12" ANTENNA_THREADS=6`` in a fresh clone of it with an empty ``build/``, in 2 h
+the commits after 080e1b4 change only records and documents. ``make signoff
+SIGNOFF_FLAGS="-j 12" ANTENNA_THREADS=6`` ran in a fresh clone of it with an empty ``build/``, in 2 h
 36 min. It built all three levels to GDS, ECOs included, ran the sign-off command on each and then
 the project's checks on each, and ended with status 0::
 

@@ -1,7 +1,7 @@
 First whole sign-off
 ====================
 
-We ran ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` in a fresh clone of commit e1ad1df, with an
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` ran in a fresh clone of commit e1ad1df, with an
 empty ``build/``. It synthesized the RTL, took the netlist through the whole flow to the routed
 GDS in about a minute of layout time, ran the sign-off command with every check in both modes and
 at every corner, and then the project's own checks on the routed netlist. The whole make took

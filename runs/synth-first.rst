@@ -1,7 +1,7 @@
 First synthesis
 ===============
 
-We ran the first synthesis of the full RTL as soon as every file that ``design.json`` lists was in
+The first synthesis of the full RTL ran as soon as every file that ``design.json`` lists was in
 the working tree. The RTL of those runs is the one committed as 08484f5, which gives the same
 netlist. The commands were ``make synth``, ``make eq`` and ``make early``, and
 ``make synth DEPTH=N`` for the other coalescer depths. Synthesis runs at the slow corner (1.08 V,
@@ -42,7 +42,7 @@ to layout, the same netlist has a worst setup slack of -1.229 ns and a total of 
 same coalescer paths. That figure is pessimistic by construction, but it shows that the merge logic
 is the path to watch after placement.
 
-We kept the synthesis derate at 10%. On the same RTL, a build at the constraints' own 5% gave
+The synthesis derate was kept at 10%. On the same RTL, a build at the constraints' own 5% gave
 31,096 cells, the same cell area within 0.01%, and -1.756 ns by the same report, so the margin
 costs nothing measurable here.
 
@@ -60,7 +60,7 @@ Open
 
 - Nothing here is laid out. Slack after placement, the clock tree and extraction is still unknown.
 - Synthesis warns that a choice in front of a clear or of a synchronizer's first stage is built of
-  gates, since the kit has no AO222 cell. We have not yet found which one.
+  gates, since the kit has no AO222 cell. Which one has not yet been found.
 - Earlier edits of the RTL on the way to that commit gave 30,854 to 31,377 cells at depth 6, so the
   counts move by some hundred cells with small changes of the text.
 

@@ -4,7 +4,7 @@ Selections in front of clears and synchronizers
 Synthesis of the frozen RTL (commit 7cf8015) warned once that a selection in front of a set, a
 clear or the first register of a synchronizer was built of gates, since no selection cell of that
 size was allowed, and that such a selection can pulse when its select and an arm change together.
-The warning names no instance, so we traced it by hand.
+The warning names no instance, so it was traced by hand.
 
 Where
 -----
