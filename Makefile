@@ -124,52 +124,98 @@ bench-random-start:
 	done
 
 # CONTINUOUS INTEGRATION
+# Four groups run side by side, each with its own share of the cores: the base's bench with mutants and coverage,
+# the benches of the other three levels, the clock-pair runs, and the flows of the base and the grade through
+# placement with their proofs, early sign-off and floorplan checks
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 # Revision B's bench on its patched RTL, so that a change to the tree that breaks the patches or revision B shows
 CI_B_CHECKS ?= lock,design,bench
-# The 125 MHz grade's bench at its own clock, then its flow through placement, equivalence and early sign-off
+# The 125 MHz grade's bench at its own clock, and revision B's bench on the grade's clock
 CI_125_CHECKS ?= lock,design,bench
+CI_125_B_CHECKS ?= lock,design,bench
 # Targets of the project's own checks
 CI_TARGETS ?= check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
+CI_BENCH_FLAGS ?= -j 5
+CI_LEVEL_FLAGS ?= -j 5
+CI_RATIO_JOBS ?= 3
+CI_PARTS := ci-bench ci-levels ci-ratios ci-flows
+
+.PHONY: ci ci-patched $(CI_PARTS)
 
 ci:
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --only $(CI_CHECKS) --out build/signoff-ci/$(TOP)
+	$(MAKE) --no-print-directory ci-patched
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) --output-sync=target $(CI_PARTS)
+	@echo "ci: $(words sign-off sign-off-b sign-off-125 sign-off-125-b bench-ratios bench-ratios-bad flow eq early \
+	  $(CI_TARGETS) flow-125 eq-125 early-125 early-b early-125-b) passed, 0 failed"
+
+# The patched RTL and bench that three groups read, made once ahead of them
+ci-patched:
 	$(MAKE) $(ECO_BENCH_B)/patched build/eco/rtl_b/patched
-	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) --only $(CI_B_CHECKS) --out build/signoff-ci/$(TOP)_b
-	$(MAKE) bench-ratios bench-ratios-bad
+
+ci-bench:
+	$(SIGNOFF) run signoff/$(TOP).toml $(CI_BENCH_FLAGS) --only $(CI_CHECKS) --out build/signoff-ci/$(TOP)
+
+ci-levels:
+	$(SIGNOFF) run signoff/$(TOP)_b.toml $(CI_LEVEL_FLAGS) --only $(CI_B_CHECKS) --out build/signoff-ci/$(TOP)_b
+	$(SIGNOFF) run signoff/$(TOP)_125.toml $(CI_LEVEL_FLAGS) --only $(CI_125_CHECKS) --out build/signoff-ci/$(TOP)_125
+	$(SIGNOFF) run signoff/$(TOP)_125_b.toml $(CI_LEVEL_FLAGS) --only $(CI_125_B_CHECKS) --out build/signoff-ci/$(TOP)_125_b
+
+ci-ratios:
+	$(MAKE) -j1 bench-ratios bench-ratios-bad RATIO_JOBS=$(CI_RATIO_JOBS)
+
+# Revision B's levels place nothing of their own in CI, so their early sign-off reads their synthesized netlists
+ci-flows:
 	$(MAKE) $(or $(FLOW_PLACED),$(SYNTH_NETLIST))
 	$(MAKE) eq EQ_NETLIST=$(or $(FLOW_PLACED_NETLIST),$(SYNTH_NETLIST))
 	$(MAKE) early EARLY_INPUT=$(or $(FLOW_PLACED_DEF),$(SYNTH_NETLIST))
-	$(if $(CI_TARGETS),$(MAKE) $(CI_TARGETS))
-	$(SIGNOFF) run signoff/$(TOP)_125.toml $(SIGNOFF_FLAGS) --only $(CI_125_CHECKS) --out build/signoff-ci/$(TOP)_125
+	$(if $(CI_TARGETS),$(MAKE) -j1 $(CI_TARGETS))
 	$(MAKE) GRADE=125 build/flow_125/4_place.odb
 	$(MAKE) GRADE=125 eq EQ_NETLIST=build/flow_125/4_place.v
 	$(MAKE) GRADE=125 early EARLY_INPUT=build/flow_125/4_place.def
-	@echo "ci: $(words sign-off sign-off-b bench-ratios bench-ratios-bad flow eq early $(CI_TARGETS) \
-	  sign-off-125 flow-125 eq-125 early-125) passed, 0 failed"
+	$(MAKE) synth-b
+	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) --early $(SIGNOFF_B_SYNTH) --out build/signoff-early_b
+	$(MAKE) GRADE=125 synth-b
+	$(SIGNOFF) run signoff/$(TOP)_125_b.toml $(SIGNOFF_FLAGS) --early $(SIGNOFF_125_B_SYNTH) \
+	  --out build/signoff-early_125_b
 
 # SIGN-OFF
-# Every level is rebuilt first: the base, both ECOs with their proofs, and revision B's synthesis and bench copy. The
-# command runs on the base and on revision B, and the targets of the project's own checks follow on each, all of them
-# even when one fails.
+# Every level is rebuilt first: the base, both ECOs with their proofs and revision B's synthesis on the base and on
+# the grade, and revision B's bench copy. The command then runs on each level in turn, while the project's own checks
+# of all four levels run beside it into a log of their own, every one of them even when one fails.
+SIGNOFF_LEVELS := $(TOP) $(TOP)_b $(TOP)_125 $(TOP)_125_b
 SIGNOFF_TARGETS ?= check-floorplan clock-report check-scan check-reset-x check-antenna-gds
 SIGNOFF_B_TARGETS ?= check-scan check-reset-x-netlist check-xor check-antenna-gds
-SIGNOFF_B_NETLIST := $(ECO_BUILD)/b/final.v
+SIGNOFF_B_NETLIST := build/eco/b/final.v
+SIGNOFF_B_SYNTH := build/eco/synth_b/$(TOP).v
 
 SIGNOFF_125_TARGETS ?= check-floorplan clock-report check-scan check-reset-x check-antenna-gds
+SIGNOFF_125_B_TARGETS ?= check-scan check-reset-x-netlist check-xor check-xor-bad check-antenna-gds
+SIGNOFF_125_B_NETLIST := build/eco_125/b/final.v
+SIGNOFF_125_B_SYNTH := build/eco_125/synth_b/$(TOP).v
+SIGNOFF_CHECKS_LOG := build/signoff-checks.log
+
+.PHONY: signoff-checks
 
 signoff: $(SYNTH_NETLIST) $(FLOW_FINAL) $(FLOW_FINAL_GDS) signoff/$(TOP)_power.toml eco synth-b $(ECO_BENCH_B)/patched
 	$(MAKE) GRADE=125 build/synth_125/$(TOP).v build/flow_125/final.odb build/flow_125/final.gds \
-	  signoff/$(TOP)_125_power.toml
+	  signoff/$(TOP)_125_power.toml eco synth-b
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_b.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_125.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
+	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_CHECKS_LOG); \
+	exit $$status
+
+signoff-checks:
+	status=0; \
 	$(MAKE) -k $(SIGNOFF_TARGETS) CHECK_NETLIST=$(FLOW_FINAL_NETLIST) || status=1; \
-	$(MAKE) -k $(SIGNOFF_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_B_NETLIST) CHECK_GDS=$(ECO_BUILD)/b/final.gds \
+	$(MAKE) -k $(SIGNOFF_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_B_NETLIST) CHECK_GDS=build/eco/b/final.gds \
 	  CHECK_BUILD=build/checks_b CHECK_REVISION=b0 || status=1; \
 	$(MAKE) -k GRADE=125 $(SIGNOFF_125_TARGETS) CHECK_NETLIST=build/flow_125/final.v || status=1; \
-	$(MAKE) -k check-pins check-pins-bad || status=1; \
+	$(MAKE) -k GRADE=125 $(SIGNOFF_125_B_TARGETS) CHECK_NETLIST=$(SIGNOFF_125_B_NETLIST) \
+	  CHECK_GDS=build/eco_125/b/final.gds CHECK_BUILD=build/checks_125_b CHECK_REVISION=b0 || status=1; \
+	$(MAKE) -k check-pins check-pins-bad check-pins-125-b check-pins-125-b-bad || status=1; \
+	echo "signoff-checks: status $$status"; \
 	exit $$status
 
 # The chip's TopMetal2 straps run east-west at this pitch and feed the block's TopMetal1 straps where they cross
@@ -183,4 +229,6 @@ signoff/$(LEVEL)_power.toml: $(FLOW_FINAL_DEF) scripts/power_sources.py
 
 clean:
 	rm -rf build/synth build/eq build/bench build/signoff-early build/signoff-ci build/checks build/checks_b build/bench_ratios build/bench_ratios_bad build/eco build/handoff_b $(FLOW_BUILD_DIRS) \
-	  build/synth_125 build/flow_125 build/handoff_125 build/checks_125 build/signoff-early_125
+	  build/synth_125 build/flow_125 build/handoff_125 build/checks_125 build/signoff-early_125 \
+	  build/eco_125 build/handoff_125_b build/checks_125_b build/signoff-early_b build/signoff-early_125_b \
+	  $(SIGNOFF_CHECKS_LOG)

@@ -1,5 +1,8 @@
 # The rules below expand the flow's variables as they are read, so this file is included after flow/stages.mk
-ECO_BUILD := build/eco
+# With GRADE=125 the same scripts run on the grade's routed database, into folders of their own. The patched RTL is
+# the same for both layouts, so it stays in one place.
+ECO_RTL_BUILD := build/eco
+ECO_BUILD := build/eco$(GRADE_SUFFIX)
 ECO_VARIANTS := stall flag b
 ECO_THREADS := $(THREADS)
 
@@ -11,13 +14,13 @@ ECO_THREADS := $(THREADS)
 ECO_PATCHES_stall := eco/stall.patch
 ECO_PATCHES_flag := eco/flag.patch
 ECO_PATCHES_b := eco/stall.patch eco/flag.patch
-ECO_RTL_FILES = $(addprefix $(ECO_BUILD)/rtl_$(1)/,$(notdir $(RTL_FILES)))
+ECO_RTL_FILES = $(addprefix $(ECO_RTL_BUILD)/rtl_$(1)/,$(notdir $(RTL_FILES)))
 
 define eco_rtl
-$(ECO_BUILD)/rtl_$(1).sha: STAMP_FILES = $(RTL_FILES) $(ECO_PATCHES_$(1))
-$(ECO_BUILD)/rtl_$(1).sha: STAMP_WORDS = $(ECO_PATCHES_$(1))
+$(ECO_RTL_BUILD)/rtl_$(1).sha: STAMP_FILES = $(RTL_FILES) $(ECO_PATCHES_$(1))
+$(ECO_RTL_BUILD)/rtl_$(1).sha: STAMP_WORDS = $(ECO_PATCHES_$(1))
 
-$(ECO_BUILD)/rtl_$(1)/patched: $(ECO_BUILD)/rtl_$(1).sha
+$(ECO_RTL_BUILD)/rtl_$(1)/patched: $(ECO_RTL_BUILD)/rtl_$(1).sha
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp $(RTL_FILES) $$(@D)/
@@ -26,11 +29,11 @@ $(ECO_BUILD)/rtl_$(1)/patched: $(ECO_BUILD)/rtl_$(1).sha
 endef
 $(foreach variant,$(ECO_VARIANTS),$(eval $(call eco_rtl,$(variant))))
 
-eco-rtl: $(foreach variant,$(ECO_VARIANTS),$(ECO_BUILD)/rtl_$(variant)/patched)
+eco-rtl: $(foreach variant,$(ECO_VARIANTS),$(ECO_RTL_BUILD)/rtl_$(variant)/patched)
 
 # ECO STAGES
-# Each script starts from a routed database: the stall and the flag from the base, and revision B's flag from the
-# stall's result
+# Each script starts from a routed database: the stall and the flag from the layout (the base, or the grade with
+# GRADE=125), and revision B's flag from the stall's result
 ECO_INPUT_stall := $(FLOW_BUILD)
 ECO_INPUT_flag := $(FLOW_BUILD)
 ECO_INPUT_b := $(ECO_BUILD)/stall
@@ -71,7 +74,7 @@ define eco_equivalence
 $(ECO_BUILD)/eq_$(1)/inputs.sha: STAMP_FILES = $(ECO_BUILD)/$(1)/final.v $(call ECO_RTL_FILES,$(1)) $(SYNTH_NETLIST) \
   tools/eq_job.tcl $(SLOW_LIBS)
 $(ECO_BUILD)/eq_$(1)/inputs.sha: STAMP_WORDS = $(EQ_REMOVE) $(ECO_EQ_CONSTANTS) $(EQ_VERSION)
-$(ECO_BUILD)/eq_$(1)/inputs.sha: | $(ECO_BUILD)/$(1)/final.v $(ECO_BUILD)/rtl_$(1)/patched $(SYNTH_NETLIST)
+$(ECO_BUILD)/eq_$(1)/inputs.sha: | $(ECO_BUILD)/$(1)/final.v $(ECO_RTL_BUILD)/rtl_$(1)/patched $(SYNTH_NETLIST)
 
 $(ECO_BUILD)/eq_$(1)/verdict.txt: private EQ_DIR = $(ECO_BUILD)/eq_$(1)
 $(ECO_BUILD)/eq_$(1)/verdict.txt: private EQ_NETLIST = $(ECO_BUILD)/$(1)/final.v
@@ -100,5 +103,5 @@ eco-eq-bad: $(ECO_BAD)/verdict.txt
 eco: eco-stall eco-flag eco-b eco-eq
 
 # Stamps are kept, so that a stage runs again only when the content of its inputs changes
-.SECONDARY: $(foreach variant,$(ECO_VARIANTS),$(ECO_BUILD)/rtl_$(variant).sha $(ECO_BUILD)/$(variant)/inputs.sha \
+.SECONDARY: $(foreach variant,$(ECO_VARIANTS),$(ECO_RTL_BUILD)/rtl_$(variant).sha $(ECO_BUILD)/$(variant)/inputs.sha \
   $(ECO_BUILD)/eq_$(variant)/inputs.sha)

@@ -116,7 +116,7 @@ connect $flag_gate A1 [flop_output $flag]
 connect $flag_gate A2 $keep
 connect $flag_gate B1 $saturation_seen
 connect $flag D [drive $flag_gate saturated_next]
-connect $flag RESET_B [[$hub_valid findITerm RESET_B] getNet]
+connect $flag RESET_B [reset_net $flag [[$hub_valid findITerm RESET_B] getNet]]
 
 # READ PATH
 # STATUS bit 8 takes the flag in place of its tie, and REVISION bit 4 moves to a tie-high net of the same field

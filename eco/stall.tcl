@@ -81,7 +81,7 @@ set previous $pending_gate
 for {set stage 0} {$stage < 3} {incr stage} {
   set flop [take_spare sg13g2_sdfrbpq_1 [location $previous] $lattice clk_acq]
   connect $flop D $source
-  connect $flop RESET_B [[[nearest $requests [location $flop]] findITerm RESET_B] getNet]
+  connect $flop RESET_B [reset_net $flop [[[nearest $requests [location $flop]] findITerm RESET_B] getNet]]
   set source [flop_output $flop]
   lappend history $source
   lappend history_flops $flop

@@ -218,6 +218,76 @@ proc drivers {net} {
   return $found
 }
 
+# RESET NETS
+# A spare flop takes its reset from the register beside it. Where that net's buffer already drives the library's
+# fanout limit of eight, as the leaves of a reset tree do, the flop takes the nearest other net of the same buffer
+# tree that has a load to spare.
+set fanout_limit 8
+
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc buffer_of {net} {
+  set found [drivers $net]
+  if {[llength $found] == 1 && [string match sg13g2_buf* [[[lindex $found 0] getMaster] getName]]} {
+    return [lindex $found 0]
+  }
+  return ""
+}
+
+proc reset_net {inst net} {
+  if {[loads $net] < $::fanout_limit} {
+    return $net
+  }
+  set root $net
+  while {[set buffer [buffer_of $root]] ne ""} {
+    set root [[$buffer findITerm A] getNet]
+  }
+  set tree {}
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach tree_net $front {
+      lappend tree $tree_net
+      foreach iterm [$tree_net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm X] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  lassign [location $inst] x y
+  set best ""
+  set best_distance 1e9
+  foreach tree_net $tree {
+    set buffer [buffer_of $tree_net]
+    if {$buffer eq "" || [loads $tree_net] >= $::fanout_limit} {
+      continue
+    }
+    lassign [location $buffer] buffer_x buffer_y
+    set distance [expr {hypot($buffer_x - $x, $buffer_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $tree_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    eco_error "no net of the reset tree of [$net getName] has a load to spare"
+  }
+  puts [format "ECO: reset of %s from %s, %.0f um away, since %s drives %d loads" [$inst getName] [$best getName] \
+    $best_distance [$net getName] [loads $net]]
+  return $best
+}
+
 # READ PATH
 # The registers that a pin reaches through logic, by their names before the suffix
 proc reached_registers {iterm} {

@@ -1,22 +1,23 @@
 # REVISION B
+# With GRADE=125, everything below is the grade's revision B, on the grade's layout and in folders of its own.
 # The netlist that its sign-off compares with, the spare-cell map of both revisions and its hand-off views. The ECO's
 # own rules give the patched RTL and the routed databases of each change alone and of both.
-REVISION_BUILD := build/eco/b
+REVISION_BUILD := $(ECO_BUILD)/b
 REVISION_CHANGES := stall flag
 
 .PHONY: synth-b spare-map handoff-b handoff-b-check-bad
 
 # SYNTHESIS OF THE PATCHED RTL
 # Equivalence after a functional change compares the routed revision with its own RTL, synthesized as the base is
-REVISION_SYNTH_DIR := build/eco/synth_b
+REVISION_SYNTH_DIR := $(ECO_BUILD)/synth_b
 REVISION_RTL_FILES := $(if $(wildcard design_b.json),$(call json,design_b.json,["files"]))
 
-synth-b: design_b.json build/eco/rtl_b/patched
+synth-b: design_b.json $(ECO_RTL_BUILD)/rtl_b/patched
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVISION_SYNTH_DIR) RTL_FILES="$(REVISION_RTL_FILES)" DEPTH=
 
 # SPARE-CELL MAP
 # One table a database. A spare whose connections differ from the base's is used, by each change alone and by both.
-SPARE_BUILD := build/eco/spares
+SPARE_BUILD := $(ECO_BUILD)/spares
 SPARE_TABLES := $(foreach database,base $(REVISION_CHANGES) b,$(SPARE_BUILD)/$(database).txt)
 SPARE_REPORT = $(TCLSH) scripts/spare_report.tcl base $(SPARE_BUILD)/base.txt revision $(SPARE_BUILD)/b.txt \
   changes "$(foreach change,$(REVISION_CHANGES),$(change) $(SPARE_BUILD)/$(change).txt)"
@@ -25,11 +26,11 @@ $(SPARE_BUILD)/base.txt: $(FLOW_FINAL) scripts/spare_map.tcl
 	mkdir -p $(SPARE_BUILD)
 	SPARE_DATABASE=$< SPARE_TABLE=$@ $(LAYOUT) scripts/spare_map.tcl 2>&1 | tee $(SPARE_BUILD)/base.log
 
-$(SPARE_BUILD)/%.txt: build/eco/%/final.odb scripts/spare_map.tcl
+$(SPARE_BUILD)/%.txt: $(ECO_BUILD)/%/final.odb scripts/spare_map.tcl
 	mkdir -p $(SPARE_BUILD)
 	SPARE_DATABASE=$< SPARE_TABLE=$@ $(LAYOUT) scripts/spare_map.tcl 2>&1 | tee $(SPARE_BUILD)/$*.log
 
-HANDOFF_REVISION := build/handoff_b
+HANDOFF_REVISION := build/handoff$(GRADE_SUFFIX)_b
 $(HANDOFF_REVISION)/rast_spares.txt: $(SPARE_TABLES) scripts/spare_report.tcl
 	mkdir -p $(HANDOFF_REVISION)
 	$(SPARE_REPORT) map $@
@@ -38,9 +39,11 @@ $(HANDOFF_REVISION)/rast_spares.png: $(SPARE_BUILD)/base.txt $(HANDOFF_REVISION)
 	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd table=$< -rd map=$(HANDOFF_REVISION)/rast_spares.txt -rd png=$@
 
 # The committed note keeps its text above the tables, which are written again, and takes the picture
+# The grade's tables go to a note of their own, which doc/spares.rst includes.
+SPARE_DOC := doc/spares$(GRADE_SUFFIX)
 spare-map: $(SPARE_TABLES) $(HANDOFF_REVISION)/rast_spares.png
-	$(SPARE_REPORT) doc doc/spares.rst
-	cp $(HANDOFF_REVISION)/rast_spares.png doc/spares.png
+	$(SPARE_REPORT) doc $(SPARE_DOC).rst
+	cp $(HANDOFF_REVISION)/rast_spares.png $(SPARE_DOC).png
 
 # HAND-OFF VIEWS
 # The base's rules on the revision's database, with the XOR result and the spare map, checked against the base's views
@@ -63,3 +66,32 @@ handoff-b-check-bad: handoff-b check-xor-bad
 	  HANDOFF_STEP=check $(LAYOUT) flow/handoff.tcl > $(HANDOFF_REVISION_BAD)/check.log 2>&1 || status=$$?; \
 	grep '^HANDOFF-ERROR' $(HANDOFF_REVISION_BAD)/check.log; \
 	test $$status -eq 1 && grep -q '^HANDOFF-ERROR: .*/rast_xor.txt is no clean XOR' $(HANDOFF_REVISION_BAD)/check.log
+
+# PATHS THROUGH THE CHANGE
+# Setup at slow and hold at fast through every net on a used spare, on the sign-off parasitics of both levels, with
+# the same endpoint's worst slack on the unchanged layout, and the wire that each spare added
+PATHS_BUILD := $(ECO_BUILD)/paths
+PATHS_LEVEL_SIGNOFF ?= build/signoff/$(LEVEL)
+PATHS_REVISION_SIGNOFF ?= build/signoff/$(LEVEL)_b
+PATHS_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+.PHONY: eco-paths
+
+eco-paths: $(REVISION_BUILD)/final.odb $(FLOW_FINAL) $(HANDOFF_REVISION)/rast_spares.txt scripts/eco_paths.tcl
+	mkdir -p $(PATHS_BUILD)
+	for corner in $(PATHS_CORNERS); do \
+	  name=$${corner%%:*}; \
+	  PATHS_ROLE=revision PATHS_CORNER=$$name PATHS_DB=$(REVISION_BUILD)/final.odb \
+	    PATHS_SPEF=$(PATHS_REVISION_SIGNOFF)/parasitics/$${corner#*:}.spef PATHS_SDC=$(FUNC_SDC) \
+	    PATHS_MAP=$(HANDOFF_REVISION)/rast_spares.txt PATHS_LOGS="$(ECO_BUILD)/stall/eco.log $(ECO_BUILD)/b/eco.log" \
+	    PATHS_FOUND=$(PATHS_BUILD)/found_$$name.txt \
+	    $(LAYOUT) scripts/eco_paths.tcl > $(PATHS_BUILD)/revision_$$name.log 2>&1 \
+	    || { tail -5 $(PATHS_BUILD)/revision_$$name.log; exit 1; }; \
+	  PATHS_ROLE=layout PATHS_CORNER=$$name PATHS_DB=$(FLOW_FINAL) \
+	    PATHS_SPEF=$(PATHS_LEVEL_SIGNOFF)/parasitics/$${corner#*:}.spef PATHS_SDC=$(FUNC_SDC) \
+	    PATHS_MAP=$(HANDOFF_REVISION)/rast_spares.txt PATHS_FOUND=$(PATHS_BUILD)/found_$$name.txt \
+	    PATHS_REPORT=$(PATHS_BUILD)/paths_$$name.txt \
+	    $(LAYOUT) scripts/eco_paths.tcl > $(PATHS_BUILD)/layout_$$name.log 2>&1 \
+	    || { tail -5 $(PATHS_BUILD)/layout_$$name.log; exit 1; }; \
+	  grep '^PATHS:' $(PATHS_BUILD)/revision_$$name.log $(PATHS_BUILD)/layout_$$name.log; \
+	done

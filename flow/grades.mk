@@ -16,6 +16,21 @@ gds-125:
 handoff-125:
 	$(GRADE_125) handoff
 
+# Revision B on the grade: the ECO's stages, proofs and views with the grade's layout as their base
+.PHONY: eco-125 synth-125-b handoff-125-b spare-map-125-b check-pins-125-b check-pins-125-b-bad
+
+eco-125:
+	$(GRADE_125) eco eco-eq-bad
+
+synth-125-b:
+	$(GRADE_125) synth-b
+
+handoff-125-b:
+	$(GRADE_125) handoff-b
+
+spare-map-125-b:
+	$(GRADE_125) spare-map
+
 # OUTLINE AND PINS OF THE GRADE
 # The grade's abstract must have the base's outline and every pin at the same place, layer and size
 PINS_BASE_LEF := build/handoff/rast.lef
@@ -39,6 +54,27 @@ check-pins-bad:
 	  || status=$$?; \
 	cat $(PINS_CHECK)_bad/pins.txt; \
 	test $$status -eq 1 && grep -q '^PINS-ERROR: rec_valid: shapes' $(PINS_CHECK)_bad/pins.txt
+
+# The grade's revision B must keep the grade's outline and pins, and a moved pin must end the check with 1
+PINS_GRADE_B_LEF := build/handoff_125_b/rast.lef
+PINS_CHECK_B := build/checks_125_b/pins
+
+check-pins-125-b:
+	$(GRADE_125) $(PINS_GRADE_LEF)
+	$(GRADE_125) $(PINS_GRADE_B_LEF) HANDOFF_BUILD=build/handoff_125_b HANDOFF_SOURCE=build/eco_125/b
+	mkdir -p $(PINS_CHECK_B)
+	$(PYTHON) scripts/lef_pins.py $(PINS_GRADE_LEF) $(PINS_GRADE_B_LEF) | tee $(PINS_CHECK_B)/pins.txt
+
+check-pins-125-b-bad:
+	$(GRADE_125) $(PINS_GRADE_LEF)
+	$(GRADE_125) $(PINS_GRADE_B_LEF) HANDOFF_BUILD=build/handoff_125_b HANDOFF_SOURCE=build/eco_125/b
+	rm -rf $(PINS_CHECK_B)_bad
+	mkdir -p $(PINS_CHECK_B)_bad
+	$(PYTHON) scripts/lef_pins.py move $(PINS_GRADE_B_LEF) rec_valid 0.48 $(PINS_CHECK_B)_bad/moved.lef
+	status=0; $(PYTHON) scripts/lef_pins.py $(PINS_GRADE_LEF) $(PINS_CHECK_B)_bad/moved.lef > $(PINS_CHECK_B)_bad/pins.txt \
+	  || status=$$?; \
+	cat $(PINS_CHECK_B)_bad/pins.txt; \
+	test $$status -eq 1 && grep -q '^PINS-ERROR: rec_valid: shapes' $(PINS_CHECK_B)_bad/pins.txt
 
 # WORST SLACK BY PATH CLASS
 # Read from a routed database with the parasitics of a sign-off run of the grade's constraints: setup at slow and
@@ -82,4 +118,35 @@ spare-map-125:
 	$(TCLSH) scripts/spare_report.tcl base $(SPARE_125)/grade.txt revision $(SPARE_125)/grade.txt changes "" \
 	  map build/handoff_125/rast_spares.txt
 	$(KLAYOUT) -zz -r scripts/spare_picture.py -rd table=$(SPARE_125)/grade.txt -rd map=build/handoff_125/rast_spares.txt \
-	  -rd png=doc/spares_125.png
+	  -rd png=build/handoff_125/rast_spares.png
+
+# SCAN-INPUT HOLD CELLS
+# Every scan link that carries hold cells, with the clock arrival, leaf and hold slack at each end, at the fast corner
+# of the base's and the grade's routed layouts and sign-off parasitics
+SCAN_HOLD := build/scan_hold
+SCAN_HOLD_RUNS := base:flow:rast:rast_func grade:flow_125:rast_125:rast_125_func
+
+.PHONY: scan-hold scan-hold-bad
+
+scan-hold:
+	for run in $(SCAN_HOLD_RUNS); do \
+	  IFS=: read -r name flow signoff sdc <<< "$$run"; \
+	  rm -rf $(SCAN_HOLD)/$$name; \
+	  mkdir -p $(SCAN_HOLD)/$$name; \
+	  SCANHOLD_DB=build/$$flow/final.odb SCANHOLD_SPEF=build/signoff/$$signoff/parasitics/fast_1p32V_m40C.spef \
+	    SCANHOLD_SDC=constraints/$$sdc.sdc SCANHOLD_CHAINS=build/$$flow/scan_chains.txt \
+	    SCANHOLD_TABLE=$(SCAN_HOLD)/$$name/scan_hold.txt $(LAYOUT) scripts/scan_hold.tcl \
+	    > $(SCAN_HOLD)/$$name/scan_hold.log 2>&1 || { tail -5 $(SCAN_HOLD)/$$name/scan_hold.log; exit 1; }; \
+	  sed -n "s/^SCANHOLD: /$$name: /p" $(SCAN_HOLD)/$$name/scan_hold.log; \
+	done
+
+# The same script on the base with its parasitics missing must end with 1
+scan-hold-bad:
+	rm -rf $(SCAN_HOLD)/bad
+	mkdir -p $(SCAN_HOLD)/bad
+	status=0; SCANHOLD_DB=build/flow/final.odb SCANHOLD_SPEF=$(SCAN_HOLD)/bad/fast_1p32V_m40C.spef \
+	  SCANHOLD_SDC=constraints/rast_func.sdc SCANHOLD_CHAINS=build/flow/scan_chains.txt \
+	  SCANHOLD_TABLE=$(SCAN_HOLD)/bad/scan_hold.txt $(LAYOUT) scripts/scan_hold.tcl > $(SCAN_HOLD)/bad/scan_hold.log 2>&1 \
+	  || status=$$?; \
+	grep '^SCANHOLD-ERROR' $(SCAN_HOLD)/bad/scan_hold.log; \
+	test $$status -eq 1 && grep -q '^SCANHOLD-ERROR: .*/fast_1p32V_m40C.spef is missing or empty' $(SCAN_HOLD)/bad/scan_hold.log

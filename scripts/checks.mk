@@ -80,10 +80,10 @@ check-reset-x-bad:
 	test $$status -eq 1 && grep -q '^XCHECK-ERROR: .* is X' $(CHECK_CUT)/both.log
 
 # GDS XOR
-# Revision B against the base on every layer below Metal1
+# Revision B against its layout (the base, or the grade with GRADE=125) on every layer below Metal1
 CHECK_XOR := $(CHECK_BUILD)/xor
 XOR_BASE ?= $(FLOW_FINAL_GDS)
-XOR_REVISION ?= build/eco/b/final.gds
+XOR_REVISION ?= build/eco$(GRADE_SUFFIX)/b/final.gds
 XOR_RUN = timeout 1800 $(KLAYOUT) -zz -r scripts/gds_xor.py -rd tech=$(KIT)/sg13g2.lyt -rd threads=$(THREADS)
 
 .PHONY: check-xor check-xor-bad
