@@ -37,6 +37,25 @@ rast_125,setup_slack_ns,0.570767
 rast_125,synth_cells,33502
 rast_125,timed_endpoints,38874
 rast_125,wire_length_um,3.19445e+06
+rast_125_b,bench_stall_cycles,0
+rast_125_b,bench_sustained_columns,2048
+rast_125_b,bench_sustained_end_ns,49612
+rast_125_b,bench_sustained_start_ns,16816
+rast_125_b,bench_sweep_ns,131063
+rast_125_b,bench_tall_burst_stall_cycles,6
+rast_125_b,cell_area_um2,938137
+rast_125_b,core_area_um2,7.44094e+06
+rast_125_b,die_area_um2,7.5647e+06
+rast_125_b,excepted_endpoints,1960
+rast_125_b,exceptions,10
+rast_125_b,hold_slack_ns,0.063393
+rast_125_b,max_delays_ns,48
+rast_125_b,period_ns,8
+rast_125_b,power_mw,52.5883
+rast_125_b,setup_slack_ns,0.570766
+rast_125_b,synth_cells,33532
+rast_125_b,timed_endpoints,38890
+rast_125_b,wire_length_um,3.21856e+06
 rast_b,bench_stall_cycles,0
 rast_b,bench_sustained_columns,2048
 rast_b,bench_sustained_end_ns,61935
