@@ -211,8 +211,8 @@ gigasample per second, eight samples a beat at 125 MHz. It drops into the same f
   ``clk_disp`` at 13.333 ns, scan shift at 25 MHz with the same chains, the registers and
   ``REVISION`` = 0x000000A0.
 - Different: ``clk_acq`` at 8.0 ns, and the layout behind the pins. The grade is placed and routed
-  on its own, so its GDS, netlist, timing models and spare cells are its own, and revision B's ECO
-  does not apply to it.
+  on its own, so its GDS, netlist, timing models and spare cells are its own. Revision B is made
+  on it again from its own spares (section Revision B of the 125 MHz grade).
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +257,37 @@ What the chip must change to take the grade:
 - The crossing and reset-input bounds of the SDC become 8.0 ns. The release figures at the ports
   are given in both periods in ``doc/interface.rst`` and hold at 8.0 ns.
 
+Revision B of the 125 MHz grade
+-------------------------------
+
+``rast_125_b`` is revision B on the grade. The same ECO scripts rewire the grade's own spares,
+Metal1 and up only, so the grade's B stepping keeps every front-end mask of the grade (not of the
+base) and its GDS equals the grade's below Metal1 (``make GRADE=125 check-xor``).
+
+- What firmware sees is revision B's, as in the table of section Revisions: ``REVISION`` reads
+  0x000000B0, ``STATUS`` bit 8 is the sticky ``SATURATED`` flag, and ``rec_ready`` follows the
+  stricter stall rule. ``doc/interface.rst`` gives the behaviour.
+- What the chip sees is the grade's: the same outline and pins (``make check-pins-125-b``
+  compares the abstract with the grade's), ``clk_acq`` at 8.0 ns, the same port budgets, supply
+  straps and feed points, and scan chains.
+- The views come from ``make handoff-125-b`` (``build/handoff_125_b/``), whose check holds the
+  ports and LEF pins to the grade's views, wants a clean XOR and lists the spares used.
+- The timing models are written from the revision's own database. They were not compared arc by
+  arc with the grade's, so the chip must time the grade's revision B with its own models.
+
+The grade's revision B cannot be made from the base's revision B masks, and the base's revision B
+cannot be made from the grade's, because their front ends differ.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed base to ``build/handoff/``, ``make handoff-b``
 those of revision B to ``build/handoff_b/``, and ``make handoff-125`` those of the 125 MHz grade to
-``build/handoff_125/``, with the grade's spare map (``make spare-map-125``). Each check holds the LEF's pins to the netlist's ports
-and makes sure that every timing model lists every port. The check of revision B also holds its
-ports and LEF pins to the base's, and wants a clean XOR and a spare map with used cells.
+``build/handoff_125/``, with the grade's spare map (``make spare-map-125``), and ``make handoff-125-b``
+those of the grade's revision B to ``build/handoff_125_b/``. Each check holds the LEF's pins to the netlist's ports
+and makes sure that every timing model lists every port. The check of each revision B also holds its
+ports and LEF pins to those of its layout, the base or the grade, and wants a clean XOR and a spare
+map with used cells.
 
 .. list-table::
    :header-rows: 1

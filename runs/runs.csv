@@ -40,3 +40,5 @@ fifth closing run: make signoff from a clean clone of 48aaecd (125 MHz grade),0.
 release 1.2 (48aaecd): signoff run --release on rast_125,0.571,0.000,0.063,0,0,938137
 release 1.2 (48aaecd): signoff run --release on rast,2.306,0.000,0.064,0,0,924352
 release 1.2 (48aaecd): signoff run --release on rast_b,2.307,0.000,0.064,0,0,924352
+125 MHz grade revision B first sign-off: spare flops on a full reset-tree leaf (electrical fanout fail),0.571,0.000,0.063,0,0,938137
+125 MHz grade revision B sign-off (signoff run --record on the layout of 1ba57f8),0.571,0.000,0.063,0,0,938137

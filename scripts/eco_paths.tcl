@@ -145,7 +145,7 @@ if {$role eq "revision"} {
   foreach path_end [find_timing_paths -through [get_nets [dict keys $nets]] -path_delay $delay \
       -group_path_count 100000 -endpoint_path_count 1] {
     set end [get_full_name [get_property $path_end endpoint]]
-    puts $found [join [list path $check $end [format %.3f [get_property $path_end slack]] \
+    puts $found [join [list path $check $end [format %.3f [get_property $path_end slack]] [endpoint_slack $end] \
       [get_full_name [get_property $path_end startpoint]]] \t]
     incr ends
   }
@@ -184,15 +184,16 @@ while {[gets $file line] >= 0} {
 close $file
 
 set report [open $::env(PATHS_REPORT) w]
-puts $report "# $check at the $corner corner through the nets that revision B changes: the revision's slack through them,"
-puts $report "# and the worst slack of the same endpoint on the unchanged layout ($::env(PATHS_DB))"
-puts $report [join {check endpoint revision_ns layout_ns change_ns startpoint} \t]
+puts $report "# $check at the $corner corner through the nets that revision B changes: the revision's slack through them"
+puts $report "# and the endpoint's worst slack in the revision, against the same endpoint's worst slack on the unchanged"
+puts $report "# layout ($::env(PATHS_DB))"
+puts $report [join {check endpoint through_ns revision_ns layout_ns change_ns startpoint} \t]
 set worst 1e9
 foreach path [lsort -real -index 2 $paths] {
-  lassign $path path_check end slack start
+  lassign $path path_check end slack overall start
   set before [endpoint_slack $end]
-  set change [expr {$before eq "none" ? "-" : [format %.3f [expr {$slack - $before}]]}]
-  puts $report [join [list $path_check $end $slack $before $change $start] \t]
+  set change [expr {$before eq "none" || $overall eq "none" ? "-" : [format %.3f [expr {$overall - $before}]]}]
+  puts $report [join [list $path_check $end $slack $overall $before $change $start] \t]
   set worst [expr {min($worst, $slack)}]
 }
 

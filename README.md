@@ -9,7 +9,8 @@ L-shaped outline around the acquisition controller, with spare cells, full scan 
 Revision B is a metal-only stepping of the routed base with a stricter record stall rule and a
 sticky saturation flag (`doc/interface.rst`, section Revision B). The 125 MHz grade, `rast_125`, is
 the base's RTL with `clk_acq` at 8.0 ns, laid out on its own on the same outline and pins
-(`doc/integration.rst`, section The 125 MHz grade).
+(`doc/integration.rst`, section The 125 MHz grade), and `rast_125_b` is revision B made again on the
+grade's layout from the grade's own spares.
 
 ![Routed block](doc/layout.png)
 
@@ -17,7 +18,14 @@ The picture is drawn from the routed GDS of the third closing run, on commit 65c
 
 ## Status
 
-All three levels are signed off. The last whole sign-off (`runs/signoff-close.rst`, fifth run) ran
+`rast_125_b` passed its own whole sign-off, `signoff run signoff/rast_125_b.toml -j 12 --record` on
+the layout that commit 1ba57f8 builds: **SIGNOFF PASS**, 30 passed, with the frozen table of 11
+items and no change against the grade, and its own checks (scan, reset X with the revision B value,
+XOR against the grade, both antenna decks, pins against the grade's abstract) passed
+(`runs/eco-125-b.rst`). A clean `make signoff` of all four levels has not been run yet, so release
+1.3 is not named and release 1.2 stays the last release.
+
+The three earlier levels are signed off. The last whole sign-off (`runs/signoff-close.rst`, fifth run) ran
 `make signoff` in a clean clone of commit 48aaecd with an empty `build/` and gave **SIGNOFF PASS**
 on `rast`, `rast_b` and `rast_125`, and every project check passed on each, the antenna decks on
 the GDS and the grade's pin comparison included.
@@ -47,31 +55,34 @@ on commit 483e475 (base) and d6772dc (revision B). The grade's figures come from
 ("its sign-off run": `signoff run signoff/rast_125.toml -j 8 --record` on the layout that commit
 080e1b4 builds, `build/signoff/rast_125/report.json`, whose setup, hold, power, area and cells equal the fifth closing
 run's on release 1.2) and from the project's checks and reports on that layout
-(`runs/grade-125.rst`). The last column names the run for each row.
+(`runs/grade-125.rst`). The `rast_125_b` column comes from its sign-off run on the layout that
+commit 1ba57f8 builds (`build/signoff/rast_125_b/report.json`), `make GRADE=125 eco-paths`,
+`make timing-classes` on both grade databases and its own checks (`runs/eco-125-b.rst`). The last
+column names the run for each other row.
 
-| Target | Specification | Base (`rast`) | Revision B (`rast_b`) | 125 MHz grade (`rast_125`) | Run |
-|---|---|---|---|---|---|
-| Clock, `clk_acq` | 10.0 ns (grade 8.0 ns), setup uncertainty 0.3 ns | setup slack +2.306 ns at slow (1.08 V, 125 C), 5% OCV; +4.069 typical, +4.636 fast | +2.307 ns at slow | +0.571 ns at slow (the SRAM read), +2.047 typical, +2.642 fast; every path class +0.57 ns or more | closing run on 84a4717; grade: its sign-off run, `runs/grade-125.rst` |
-| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.655 ns in the flow's extracted report | +3.654 ns in the ECO's report | met; +3.472 ns in the flow's extracted report | closing run on 84a4717, `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt`, `build/flow_125/final_timing.rpt` |
-| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.234 / +0.132 / +0.064 ns | +0.234 / +0.132 / +0.064 ns | +0.239 / +0.133 / +0.063 ns | closing run on 84a4717; grade: its sign-off run |
-| Scan shift mode | 40 ns, both clocks | setup +28.885 ns at slow (+31.547 typical, +32.299 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.064 ns | setup +28.881 ns, hold +0.064 ns | setup +30.046 ns at slow (+31.429 typical, +32.205 fast); hold +0.063 ns | closing run on 84a4717; grade: its sign-off run |
-| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | met at 8.0 ns; 0.150 ns, 0.009 ns | closing run on 84a4717; grade: its sign-off run |
-| `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells; SRAM clocks 0.69 to 0.85 ns ahead | unchanged (frozen) | skew 0.292 ns; 679 hold cells; SRAM clocks 1.01 to 1.16 ns ahead | `make clock-report` on 84a4717 and on the grade, `runs/hold-sram.rst`, `runs/grade-125.rst` |
-| Reset trees | | the repair's buffer chains: last `clk_acq` reset pin 4.10 ns after the mux, skew 3.20 ns at slow | the base's | a buffer tree from each test-mode mux: last pin 1.12 ns after the mux, skew 0.19 ns; recovery +5.37 ns, removal +0.45 ns | `make timing-classes` on both layouts, `runs/grade-125.rst` |
-| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | 0 over 2,048 at 8.0 ns | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
-| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | 32,077 logic cells, 33,502 synthesized cells | closing run on 84a4717; grade: its sign-off run |
-| Outline and pins | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | same outline and all 159 pins (`make check-pins`) | closing run on 84a4717; grade: its sign-off run |
-| Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | 53.86% placed | closing run on 84a4717; `make GRADE=125 check-floorplan` |
-| Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | 0.056% VDD, 0.052% VSS | closing run on 84a4717; grade: its sign-off run |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | same | closing run on 84a4717; grade: its sign-off run |
-| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | 4.87%, farthest cell 88.4 um, 2,805 spares, none used | closing run on 84a4717, `doc/spares.rst` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | same | closing run on 84a4717, `runs/antenna-gds.rst`; grade: its sign-off run and `make GRADE=125 check-antenna-gds` |
-| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | 100% (502), 100% (241) at 8.0 ns | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20), the base's survivors | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
-| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | the base's runs at 8.0 ns | `make bench-ratios` on 483e475 and d6772dc |
-| Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | 52.57 mW on the workload run at 125 MHz (estimate) | closing run on 84a4717; grade: its sign-off run |
-| Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | | closing run on 84a4717 |
-| GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | | closing run on 84a4717 (`make check-xor`) |
+| Target | Specification | Base (`rast`) | Revision B (`rast_b`) | 125 MHz grade (`rast_125`) | Revision B on the grade (`rast_125_b`) | Run |
+|---|---|---|---|---|---|---|
+| Clock, `clk_acq` | 10.0 ns (grade 8.0 ns), setup uncertainty 0.3 ns | setup slack +2.306 ns at slow (1.08 V, 125 C), 5% OCV; +4.069 typical, +4.636 fast | +2.307 ns at slow | +0.571 ns at slow (the SRAM read), +2.047 typical, +2.642 fast; every path class +0.57 ns or more | +0.571 ns at slow (the SRAM read), +2.046 typical, +2.643 fast; every path class +0.57 ns or more; paths through the change +1.373 ns or more (`rec_ready` +1.618) | closing run on 84a4717; grade: its sign-off run, `runs/grade-125.rst` |
+| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.655 ns in the flow's extracted report | +3.654 ns in the ECO's report | met; +3.472 ns in the flow's extracted report | met inside the figure above | closing run on 84a4717, `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt`, `build/flow_125/final_timing.rpt` |
+| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.234 / +0.132 / +0.064 ns | +0.234 / +0.132 / +0.064 ns | +0.239 / +0.133 / +0.063 ns | +0.239 / +0.134 / +0.063 ns; through the change +0.137 ns at fast | closing run on 84a4717; grade: its sign-off run |
+| Scan shift mode | 40 ns, both clocks | setup +28.885 ns at slow (+31.547 typical, +32.299 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.064 ns | setup +28.881 ns, hold +0.064 ns | setup +30.046 ns at slow (+31.429 typical, +32.205 fast); hold +0.063 ns | setup +30.000 ns at slow; hold +0.063 ns | closing run on 84a4717; grade: its sign-off run |
+| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | met at 8.0 ns; 0.150 ns, 0.009 ns | met at 8.0 ns; port-register skew 0.151 ns (`clk_acq`) | closing run on 84a4717; grade: its sign-off run |
+| `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells; SRAM clocks 0.69 to 0.85 ns ahead | unchanged (frozen) | skew 0.292 ns; 679 hold cells; SRAM clocks 1.01 to 1.16 ns ahead | unchanged (frozen) | `make clock-report` on 84a4717 and on the grade, `runs/hold-sram.rst`, `runs/grade-125.rst` |
+| Reset trees | | the repair's buffer chains: last `clk_acq` reset pin 4.10 ns after the mux, skew 3.20 ns at slow | the base's | a buffer tree from each test-mode mux: last pin 1.12 ns after the mux, skew 0.19 ns; recovery +5.37 ns, removal +0.45 ns | the grade's; four spare flops on nets with room: spread at slow 0.88 ns, recovery +5.33 ns, removal +0.33 ns | `make timing-classes` on both layouts, `runs/grade-125.rst` |
+| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | 0 over 2,048 at 8.0 ns | 0 over 2,048 at 8.0 ns | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
+| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | 32,077 logic cells, 33,502 synthesized cells | 31,951 logic cells, 33,532 synthesized cells (patched RTL alone) | closing run on 84a4717; grade: its sign-off run |
+| Outline and pins | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | same outline and all 159 pins (`make check-pins`) | the grade's outline and all 159 pins (`make check-pins-125-b`) | closing run on 84a4717; grade: its sign-off run |
+| Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | 53.86% placed | same cells | closing run on 84a4717; `make GRADE=125 check-floorplan` |
+| Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | 0.056% VDD, 0.052% VSS | 0.056% VDD, 0.052% VSS | closing run on 84a4717; grade: its sign-off run |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | same | same | closing run on 84a4717; grade: its sign-off run |
+| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | 4.87%, farthest cell 88.4 um, 2,805 spares, none used | 69 spares used, 2,736 left (`doc/spares_125.rst`) | closing run on 84a4717, `doc/spares.rst` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | same | same; both antenna decks 0 markers | closing run on 84a4717, `runs/antenna-gds.rst`; grade: its sign-off run and `make GRADE=125 check-antenna-gds` |
+| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | 100% (502), 100% (241) at 8.0 ns | 100%, 100% at 8.0 ns | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20), the base's survivors | 90% (27 of 30), 85% (17 of 20), revision B's survivors | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
+| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | the base's runs at 8.0 ns | revision B's runs at 8.0 ns | `make bench-ratios` on 483e475 and d6772dc |
+| Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | 52.57 mW on the workload run at 125 MHz (estimate) | 52.59 mW on the workload run at 125 MHz (estimate) | closing run on 84a4717; grade: its sign-off run |
+| Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | | 0 changes in each against the grade; 0 cells added, removed, resized or moved; 231 nets rerouted | closing run on 84a4717 |
+| GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | | clean against the grade on the same 10 layers (`make GRADE=125 check-xor`) | closing run on 84a4717 (`make check-xor`) |
 
 Open items and limits of what was checked:
 
@@ -85,10 +96,18 @@ Open items and limits of what was checked:
 - The layout and the released views are timed at the nominal clocks only: `clk_acq` at 10.0 ns for
   the base and revision B, 8.0 ns for the grade, and `clk_disp` at 13.333 ns for all three. The
   bench runs at six pairs of periods (`runs/bench-ratios.rst`).
-- The grade is revision A only. Revision B's ECO was made on the base's layout and does not carry
-  over to the grade's cells.
-- `make ci` took 26 and 27 minutes with the grade's checks (fresh clones of fa614a0 and 48aaecd,
-  each beside another run), over the aim of 20.
+- `rast_125_b` has not yet been built and signed off by one clean `make signoff` together with the
+  other three levels, and `signoff run --release` has run on it only from the working build
+  (`runs/eco-125-b.rst`). Release 1.3 waits for both.
+- In `rast_125_b` the saturation flag register takes its reset from the root net of the grade's
+  reset tree, since the leaf beside it has no load to spare. Removal there is +0.334 ns against the
+  grade's +0.454 ns, and the tree's spread at slow grows from 0.19 to 0.88 ns. A later ECO could
+  prefer a net of the same tree level.
+- `make ci` runs its four groups side by side and took 15.5 minutes (930 s) on a fresh clone of
+  commit 18514bf with an empty home folder, with `rast_125_b`'s bench and both revision B levels'
+  early sign-off added and no check dropped, within the aim of 20. About its first ten minutes ran
+  beside the end of another sign-off run. It took 24 to 27 minutes when the checks ran one after
+  another.
 
 RTL freeze: commit 7cf8015. The RTL has changed once since, for the synchronizer and reset-mux
 warnings (`runs/synth-warnings.rst`), and bench, coverage, mutants and equivalence were rerun on
@@ -102,7 +121,7 @@ it. Flat timing across a hierarchy does not apply: the block is one flat level.
 | `doc/interface.rst` | Ports, packets, registers, ordering, resets and release figures, revision B |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | Outline, pins, supply feed, clocks, port budgets, hand-off views of both revisions and of the 125 MHz grade |
-| `doc/spares.rst` | Spare-cell groups, the spares each ECO used and those left |
+| `doc/spares.rst`, `doc/spares_125.rst` | Spare-cell groups, the spares each ECO used and those left, on the base and on the grade |
 | `runs/` | Run table (`runs/runs.csv`), sign-off figures (`runs/signoff.csv`) and run records |
 | `formal/README.rst` | The protocol models |
 | `tb/README.rst` | The testbench's runs and known mutant survivors |
@@ -120,7 +139,7 @@ the `signoff` command, which is the project's sign-off. The IHP SG13G2 kit is re
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the sign-off command's lock, design, bench, mutant and coverage checks, its bench on revision B, the clock-pair runs, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan, scan and reset checks, then the 125 MHz grade's lock, design and bench checks, flow through placement, equivalence and early sign-off |
+| `make ci` | The test command, in four groups side by side: the sign-off command's lock, design, bench, mutant and coverage checks on the base; its lock, design and bench checks on revision B, the 125 MHz grade and the grade's revision B; the clock-pair runs; and the flows of the base and the grade through placement with equivalence of the placed netlists, early sign-off of all four levels (revision B's on its synthesized netlists) and the floorplan, scan and reset checks |
 | `make bench`, `make bench-b` | The testbench's runs on the base, or on revision B's patched RTL and bench |
 | `make bench-random-start` | The reset runs from three random two-state starts |
 | `make bench-ratios`, `make bench-ratios-bad` | Every run of both revisions at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns, with a table of pass or fail; the `-bad` target runs the base runs on a copy whose display reset synchronizer has one stage more, and must fail |
@@ -134,7 +153,11 @@ the `signoff` command, which is the project's sign-off. The IHP SG13G2 kit is re
 | `make check-pins`, `make check-pins-bad` | The grade's abstract against the base's, outline and every pin; the `-bad` target moves one pin and must fail |
 | `make baseline-125`, `make timing-classes` | The routed base timed at 8.0 ns by the sign-off command's timing checks, and the worst path of each class of a routed layout |
 | `make spare-map-125` | The grade's spare map and its picture |
+| `make eco-125`, `make synth-125-b`, `make handoff-125-b`, `make spare-map-125-b` | Revision B on the grade: both ECO scripts on the grade's routed layout with their proofs, its RTL synthesized alone at 8.0 ns, its hand-off views in `build/handoff_125_b/` and its spare map |
+| `make check-pins-125-b`, `make check-pins-125-b-bad` | Revision B on the grade against the grade's abstract, outline and every pin; the `-bad` target moves one pin and must fail |
+| `make eco-paths`, `make GRADE=125 eco-paths` | Every path through the nets that revision B changes, setup at slow and hold at fast, beside the same endpoint on the unchanged layout, and the wire that each spare added |
+| `make scan-hold` | The scan links that carry hold cells in the base and the grade, with the clock arrival and leaf at each end |
 | `make model` | The protocol models (outside CI) |
-| `make signoff` | Every stage from a clean checkout to the GDS of the base, revision B and the 125 MHz grade, the whole sign-off of `rast`, `rast_b` and `rast_125`, and the project's own checks on each |
+| `make signoff` | Every stage from a clean checkout to the GDS of the base, revision B, the 125 MHz grade and its revision B, the whole sign-off of `rast`, `rast_b`, `rast_125` and `rast_125_b` in turn, and the project's own checks on each beside them |
 
 `build/` may be a link to a folder elsewhere. Every result rebuilds from the committed files.
