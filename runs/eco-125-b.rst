@@ -202,5 +202,16 @@ the moved pin ``rec_valid``. ``make handoff-125-b`` wrote the views and its chec
     HANDOFF: spares used by change: flag 42 stall 27
     HANDOFF: views consistent
 
-Not run: a clean ``make signoff`` that builds all four levels together, and the release run of this
-level from a clean checkout.
+Release run
+-----------
+
+``signoff run signoff/rast_125_b.toml -j 12 --release --out build/signoff-release/rast_125_b`` from
+commit cd65e56, in the same build, took 21 min::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_125_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Not run: a clean ``make signoff`` that builds all four levels together from an empty ``build/``,
+and the release runs of the other three levels from this commit. The build used here is a copy of
+release 1.2's clean build with this work's stages added, so the base's and the grade's routed DEFs
+are release 1.2's (SHA-256 ``91ab9282...`` and ``1ea2da6a...``) but were not rebuilt in it.
