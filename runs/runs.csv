@@ -43,3 +43,5 @@ release 1.2 (48aaecd): signoff run --release on rast_b,2.307,0.000,0.064,0,0,924
 125 MHz grade revision B first sign-off: spare flops on a full reset-tree leaf (electrical fanout fail),0.571,0.000,0.063,0,0,938137
 125 MHz grade revision B sign-off (signoff run --record on the layout of 1ba57f8),0.571,0.000,0.063,0,0,938137
 125 MHz grade revision B: signoff run --release from cd65e56 (working build),0.571,0.000,0.063,0,0,938137
+release candidate (da53786, working build): signoff run --release on rast_125,0.571,0.000,0.063,0,0,938137
+release candidate (da53786, working build): signoff run --release on rast,2.306,0.000,0.064,0,0,924352

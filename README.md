@@ -98,8 +98,9 @@ Open items and limits of what was checked:
   bench runs at six pairs of periods (`runs/bench-ratios.rst`).
 - `rast_125_b` has not yet been built and signed off by one clean `make signoff` together with the
   other three levels. `signoff run --release` passed on it (31 passed) from commit cd65e56 in the
-  working build, not from a clean checkout, and the other three levels were not run with
-  `--release` from that commit (`runs/eco-125-b.rst`). Release 1.3 waits for both.
+  working build, not from a clean checkout. From commit da53786 in the same build, `--release`
+  passed on `rast_125` and `rast`; `rast_b` was not run (`runs/eco-125-b.rst`). Release 1.3 waits
+  for the clean run and the release runs from its commit.
 - In `rast_125_b` the saturation flag register takes its reset from the root net of the grade's
   reset tree, since the leaf beside it has no load to spare. Removal there is +0.334 ns against the
   grade's +0.454 ns, and the tree's spread at slow grows from 0.19 to 0.88 ns. A later ECO could
