@@ -272,8 +272,11 @@ base) and its GDS equals the grade's below Metal1 (``make GRADE=125 check-xor``)
   straps and feed points, and scan chains.
 - The views come from ``make handoff-125-b`` (``build/handoff_125_b/``), whose check holds the
   ports and LEF pins to the grade's views, wants a clean XOR and lists the spares used.
-- The timing models are written from the revision's own database. They were not compared arc by
-  arc with the grade's, so the chip must time the grade's revision B with its own models.
+- The timing models are written from the revision's own database, and the chip times the grade's
+  revision B with them. ``make compare-models-125-b`` compared them arc by arc with the grade's:
+  the same 230 arcs, and the largest change is the display clock's minimum period and the
+  ``out_ready`` setup, up to 0.09 ns at slow (``runs/eco-125-b.rst``, section Timing views against
+  the grade's).
 
 The grade's revision B cannot be made from the base's revision B masks, and the base's revision B
 cannot be made from the grade's, because their front ends differ.

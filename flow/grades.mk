@@ -76,6 +76,33 @@ check-pins-125-b-bad:
 	cat $(PINS_CHECK_B)_bad/pins.txt; \
 	test $$status -eq 1 && grep -q '^PINS-ERROR: rec_valid: shapes' $(PINS_CHECK_B)_bad/pins.txt
 
+# TIMING VIEWS OF A REVISION AGAINST ITS BASE
+# A report, not a check: each mode's and corner's view of revision B on the grade beside the grade's, arc by arc,
+# from the views that make handoff-125 and handoff-125-b write. The bad input drops one pin's arcs.
+MODELS_BASE ?= build/handoff_125
+MODELS_OTHER ?= build/handoff_125_b
+MODELS_OUT ?= build/models_125_b
+
+.PHONY: compare-models-125-b compare-models-125-b-bad
+
+compare-models-125-b:
+	$(MAKE) --no-print-directory handoff-125 handoff-125-b
+	mkdir -p $(MODELS_OUT)
+	$(PYTHON) scripts/compare_models.py $(MODELS_BASE) $(MODELS_OTHER) 8 > $(MODELS_OUT)/models.txt; \
+	  status=$$?; cat $(MODELS_OUT)/models.txt; exit $$status
+
+compare-models-125-b-bad:
+	$(MAKE) --no-print-directory handoff-125 handoff-125-b
+	rm -rf $(MODELS_OUT)_bad
+	mkdir -p $(MODELS_OUT)_bad
+	for view in $(MODELS_OTHER)/rast_*_*.lib; do ln -s $(CURDIR)/$$view $(MODELS_OUT)_bad/; done
+	rm $(MODELS_OUT)_bad/rast_func_slow.lib
+	$(PYTHON) scripts/compare_models.py drop $(MODELS_OTHER)/rast_func_slow.lib rec_ready $(MODELS_OUT)_bad/rast_func_slow.lib
+	status=0; $(PYTHON) scripts/compare_models.py $(MODELS_BASE) $(MODELS_OUT)_bad 1 > $(MODELS_OUT)_bad/models.txt \
+	  || status=$$?; \
+	cat $(MODELS_OUT)_bad/models.txt; \
+	test $$status -eq 1 && grep -q '^MODELS-ERROR: rast_func_slow.lib: arc clk_acq -> rec_ready' $(MODELS_OUT)_bad/models.txt
+
 # WORST SLACK BY PATH CLASS
 # Read from a routed database with the parasitics of a sign-off run of the grade's constraints: setup at slow and
 # typical, hold at fast. By default the grade's own layout and sign-off run.

@@ -202,6 +202,44 @@ the moved pin ``rec_valid``. ``make handoff-125-b`` wrote the views and its chec
     HANDOFF: spares used by change: flag 42 stall 27
     HANDOFF: views consistent
 
+Timing views against the grade's
+--------------------------------
+
+``make compare-models-125-b`` (``scripts/compare_models.py``) read the twelve timing views that
+``make handoff-125`` and ``make handoff-125-b`` wrote in the working build (functional and shift
+mode, slow, typical and fast) and paired their arcs. Each view of either level has the same 230
+arcs. The largest changes, the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_disp`` minimum period
+     - 5.029 to 5.119 ns
+     - 3.210 to 3.253 ns
+     - 2.210 to 2.230 ns
+   * - ``out_ready`` setup to ``clk_disp``, largest table value
+     - 3.620 to 3.664 ns
+     - 2.245 to 2.270 ns
+     - 1.459 to 1.473 ns
+   * - ``clk_disp`` to ``out_data[33]``, largest table value
+     - 3.250 to 3.287 ns
+     - 2.070 to 2.091 ns
+     - 1.351 to 1.363 ns
+
+Every other arc moved by 0.032 ns or less at slow. ``rec_ready``'s clock-to-output moved by under
+0.001 ns. The three largest changes are arcs of the display clock; which paths inside the block
+moved them was not traced. The clock-to-output range over the 76 output arcs is 0.025 to 4.995 ns at slow and
+0.010 to 2.020 ns at fast in both levels, so each fast view carries fast delays. The views are
+written one corner a session (``flow/handoff.tcl``). The base's revision B against the base, read
+the same way, moves by up to 0.051 ns (``out_data[13]`` at slow). The comparison is a report; it
+ends with ``MODELS-ERROR`` and exit 1 where a view is missing or an arc is on one side only, and
+``make compare-models-125-b-bad``, with ``rec_ready``'s arcs dropped from one view, failed so.
+
 Release run
 -----------
 
