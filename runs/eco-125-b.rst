@@ -252,7 +252,8 @@ commit cd65e56, in the same build, took 21 min::
 From commit da53786 in the same build, ``signoff run --release -j 14`` passed on ``rast_125`` (30
 passed, 14 min) and ``rast`` (30 passed, 14 min), record 21 of 21 on each.
 
-Not run: a clean ``make signoff`` that builds all four levels together from an empty ``build/``,
-and the release run of ``rast_b`` from these commits. The build used here is a copy of
-release 1.2's clean build with this work's stages added, so the base's and the grade's routed DEFs
-are release 1.2's (SHA-256 ``91ab9282...`` and ``1ea2da6a...``) but were not rebuilt in it.
+The clean ``make signoff`` of all four levels from an empty ``build/`` and the release runs of all
+four levels from commit 629423f followed (``runs/signoff-close.rst``, sixth run and Release 1.3):
+each level passed, and the base's and the grade's routed DEFs rebuilt byte for byte as release
+1.2's (SHA-256 ``91ab9282...`` and ``1ea2da6a...``), with this level's DEF as in the working build
+(``d344eeaf...``).

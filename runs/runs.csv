@@ -45,3 +45,8 @@ release 1.2 (48aaecd): signoff run --release on rast_b,2.307,0.000,0.064,0,0,924
 125 MHz grade revision B: signoff run --release from cd65e56 (working build),0.571,0.000,0.063,0,0,938137
 release candidate (da53786, working build): signoff run --release on rast_125,0.571,0.000,0.063,0,0,938137
 release candidate (da53786, working build): signoff run --release on rast,2.306,0.000,0.064,0,0,924352
+sixth closing run (clean make signoff of 629423f): rast_125_b,0.571,0.000,0.063,0,0,938137
+release 1.3 (629423f): signoff run --release on rast_125_b,0.571,0.000,0.063,0,0,938137
+release 1.3 (629423f): signoff run --release on rast,2.306,0.000,0.064,0,0,924352
+release 1.3 (629423f): signoff run --release on rast_b,2.307,0.000,0.064,0,0,924352
+release 1.3 (629423f): signoff run --release on rast_125,0.571,0.000,0.063,0,0,938137

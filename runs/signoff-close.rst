@@ -247,6 +247,56 @@ constraint files and the grade's flow changes left the base as it was. The grade
 (1ea2da6a...) is the one that ``runs/grade-125.rst`` describes. The base's and revision B's setup,
 hold, power and area equal the fourth run's.
 
+Sixth run: commit 629423f, four levels
+--------------------------------------
+
+Commit 629423f adds revision B of the 125 MHz grade, ``rast_125_b``, as a fourth level
+(``runs/eco-125-b.rst``). ``make signoff`` now starts the project's checks of all four levels in the
+background while the sign-off command runs on each level in turn. ``make signoff
+SIGNOFF_FLAGS="-j 10" ANTENNA_THREADS=3`` ran in a fresh clone of it beside the working tree, with an
+empty ``build/``, from 16:32 to 19:33 (3 h 01 min), and ended with status 0. It synthesized both
+grades, ran both flows to GDS, applied the stall and flag ECOs with their proofs to the routed base
+and to the routed grade, synthesized revision B's patched RTL, and ran the sign-off command on
+each level::
+
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rast_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_125_b: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` was compared on each level, 21 of 21 figures within 2% of ``runs/signoff.csv``, and
+``frozen`` passed 11 of 11 on both revision B levels. The project's checks
+(``build/signoff-checks.log``) ended with ``signoff-checks: status 0``::
+
+    base:   check_floorplan: 9 passed, 0 failed (53.81%, spares 4.89%, farthest 86.6 um)
+            SCAN PASS: 8 chains, lengths 1276 1276 1277 1276 1277 1276 1277 105, 9040 flops
+            XCHECK PASS on RTL and routed netlist, tests both, acq, disp
+            ANTENNA PASS: 0 markers in 31 rules (kit deck and strict copy)
+    rev B:  SCAN PASS (same chains); XCHECK PASS on the routed netlist, tests both, acq, disp
+            XOR: CLEAN below Metal1 on 5 front-end layers and 5 other layers
+            ANTENNA PASS: 0 markers in 31 rules (kit deck and strict copy)
+    grade:  check_floorplan: 9 passed, 0 failed (53.86%, spares 4.87%, farthest 88.4 um)
+            clock report: clk_acq skew 0.292 ns at slow
+            SCAN PASS (same chains); XCHECK PASS on RTL and routed netlist, tests both, acq, disp
+            ANTENNA PASS: 0 markers in 31 rules (kit deck and strict copy)
+    grade, rev B: SCAN PASS (same chains); XCHECK PASS on the routed netlist with the revision B
+            value, tests both, acq, disp
+            XOR against the grade: CLEAN below Metal1 on 5 front-end layers and 5 other layers
+            check-xor-bad: XOR: DIFFERS on 5 of the 10 layers below Metal1, as it must
+            ANTENNA PASS: 0 markers in 31 rules (kit deck and strict copy)
+    PINS PASS: the grade's abstract against the base's, and the grade's revision B against the
+               grade's (159 pins, 229 shapes each); both bad inputs fail on the moved pin rec_valid
+
+The routed DEFs are byte for byte release 1.2's: SHA-256 ``91ab9282...`` for the base and
+``1ea2da6a...`` for the grade. Revision B's DEF is ``3a0bac98...`` as before, and the grade's
+revision B DEF (``d344eeaf...``) and its stall and flag stages equal those of the working build on
+which ``rast_125_b`` was first signed off. Setup, hold, power and cell area in each level's
+``report.json`` equal the recorded rows: for example ``rast_125_b`` setup +0.571 ns at slow, hold
++0.063 ns at fast, 52.59 mW (an estimate on zero-delay activity), static drop 0.056%. In the same
+build, ``make handoff handoff-b handoff-125 handoff-125-b`` then wrote the four levels' views, and
+each check ended with "HANDOFF: views consistent"; the grade's revision B views equal those of
+the working build.
+
 Release 1.0
 -----------
 
@@ -296,6 +346,27 @@ Release 1.2 adds the 125 MHz grade and carries the base and revision B of releas
 In the same build, ``make handoff handoff-b handoff-125`` then wrote the three levels' views, and
 each view check ended with "HANDOFF: views consistent"; the grade's functional SDC sets
 ``acq_period`` to 8.0.
+
+Release 1.3
+-----------
+
+From commit 629423f, in the clone and build of the sixth run, ``signoff run
+signoff/rast_125_b.toml --release -j 14``, then ``signoff/rast.toml``, ``signoff/rast_b.toml`` and
+``signoff/rast_125.toml`` the same way, one at a time, each with its own ``--out``, passed in 21,
+13, 17 and 13 minutes::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_125_b: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rast_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.3 adds revision B of the 125 MHz grade, ``rast_125_b``, and carries the base, revision B
+and the grade of release 1.2 unchanged. The commits after it add the timing-view comparison report
+(``make compare-models-125-b``) and change records and documents; no build step uses them.
 
 Not run
 -------

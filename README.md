@@ -18,24 +18,23 @@ The picture is drawn from the routed GDS of the third closing run, on commit 65c
 
 ## Status
 
-`rast_125_b` passed its own whole sign-off, `signoff run signoff/rast_125_b.toml -j 12 --record` on
-the layout that commit 1ba57f8 builds: **SIGNOFF PASS**, 30 passed, with the frozen table of 11
-items and no change against the grade, and its own checks (scan, reset X with the revision B value,
-XOR against the grade, both antenna decks, pins against the grade's abstract) passed
-(`runs/eco-125-b.rst`). A clean `make signoff` of all four levels has not been run yet, so release
-1.3 is not named and release 1.2 stays the last release.
+The last whole sign-off (`runs/signoff-close.rst`, sixth run) ran `make signoff` in a clean clone
+of commit 629423f with an empty `build/` and gave **SIGNOFF PASS** on all four levels, `rast`,
+`rast_b`, `rast_125` and `rast_125_b`, and every project check passed on each: floorplan, scan,
+reset X, both antenna decks on the GDS, the XOR of each revision B against its base (with the bad
+input failing), and the pin comparisons. The base's and the grade's routed DEFs are byte for byte
+those of release 1.2.
 
-The three earlier levels are signed off. The last whole sign-off (`runs/signoff-close.rst`, fifth run) ran
-`make signoff` in a clean clone of commit 48aaecd with an empty `build/` and gave **SIGNOFF PASS**
-on `rast`, `rast_b` and `rast_125`, and every project check passed on each, the antenna decks on
-the GDS and the grade's pin comparison included.
+**Release 1.3 is commit 629423f.** It adds `rast_125_b`, revision B made on the grade's routed
+layout from the grade's own spares (`runs/eco-125-b.rst`), and carries the base, revision B and the
+grade of release 1.2 unchanged. From it, `signoff run --release` passed on
+`signoff/rast_125_b.toml`, then `signoff/rast.toml`, `signoff/rast_b.toml` and
+`signoff/rast_125.toml` (`runs/signoff-close.rst`, section Release 1.3). The chip takes the
+views of each level from `make handoff`, `make handoff-b`, `make handoff-125` and
+`make handoff-125-b`.
 
-**Release 1.2 is commit 48aaecd.** It adds the 125 MHz grade, `rast_125`, and carries the base and
-revision B of release 1.1 unchanged: the base's routed DEF rebuilds byte for byte, and both
-revisions' sign-off figures equal the recorded ones. From it, `signoff run --release` passed on
-`signoff/rast_125.toml`, `signoff/rast.toml` and `signoff/rast_b.toml` (`runs/signoff-close.rst`,
-section Release 1.2). The chip takes the base's and revision B's views as before (`make handoff`,
-`make handoff-b`), and the grade's from `make handoff-125`.
+Release 1.2 (commit 48aaecd) added the 125 MHz grade, `rast_125`, with the base and revision B of
+release 1.1.
 
 Release 1.1 (commit 3c3166e) holds the same base and revision B. Release 1.0 (commit 99ea609) has
 three decap cells beside the router's diodes, which the kit's antenna deck marks, where release 1.1
@@ -57,8 +56,9 @@ on commit 483e475 (base) and d6772dc (revision B). The grade's figures come from
 run's on release 1.2) and from the project's checks and reports on that layout
 (`runs/grade-125.rst`). The `rast_125_b` column comes from its sign-off run on the layout that
 commit 1ba57f8 builds (`build/signoff/rast_125_b/report.json`), `make GRADE=125 eco-paths`,
-`make timing-classes` on both grade databases and its own checks (`runs/eco-125-b.rst`). The last
-column names the run for each other row.
+`make timing-classes` on both grade databases and its own checks (`runs/eco-125-b.rst`). The sixth
+closing run, on release 1.3, gave the same setup, hold, power, drop and area on all four levels
+(`runs/signoff-close.rst`). The last column names the run for each other row.
 
 | Target | Specification | Base (`rast`) | Revision B (`rast_b`) | 125 MHz grade (`rast_125`) | Revision B on the grade (`rast_125_b`) | Run |
 |---|---|---|---|---|---|---|
@@ -96,11 +96,6 @@ Open items and limits of what was checked:
 - The layout and the released views are timed at the nominal clocks only: `clk_acq` at 10.0 ns for
   the base and revision B, 8.0 ns for the grade, and `clk_disp` at 13.333 ns for all three. The
   bench runs at six pairs of periods (`runs/bench-ratios.rst`).
-- `rast_125_b` has not yet been built and signed off by one clean `make signoff` together with the
-  other three levels. `signoff run --release` passed on it (31 passed) from commit cd65e56 in the
-  working build, not from a clean checkout. From commit da53786 in the same build, `--release`
-  passed on `rast_125` and `rast`; `rast_b` was not run (`runs/eco-125-b.rst`). Release 1.3 waits
-  for the clean run and the release runs from its commit.
 - In `rast_125_b` the saturation flag register takes its reset from the root net of the grade's
   reset tree, since the leaf beside it has no load to spare. Removal there is +0.334 ns against the
   grade's +0.454 ns, and the tree's spread at slow grows from 0.19 to 0.88 ns. A later ECO could
