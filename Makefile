@@ -58,6 +58,8 @@ endif
 -include flow/stages.mk
 -include flow/grades.mk
 -include scripts/checks.mk
+-include scripts/power.mk
+-include tools/power.mk
 -include eco/eco.mk
 -include eco/views.mk
 
