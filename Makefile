@@ -11,7 +11,7 @@ SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 # SPEED GRADES
 # make GRADE=125 builds the 125 MHz grade: revision A's RTL with clk_acq at 8.0 ns, in folders of its own and with
-# the layout settings of flow/grade_125.mk. Without GRADE it is the 100 MHz block.
+# the layout settings of flow/grade_125.mk. Without GRADE it is the 100 MHz block, with those of flow/base.mk.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 LEVEL := $(TOP)$(GRADE_SUFFIX)
@@ -54,6 +54,8 @@ synth: $(SYNTH_NETLIST)
 # FLOW_PLACED_DEF, FLOW_FINAL (the last stage) and FLOW_BUILD_DIRS
 ifneq ($(GRADE),)
 include flow/grade$(GRADE_SUFFIX).mk
+else
+include flow/base.mk
 endif
 -include flow/stages.mk
 -include flow/grades.mk

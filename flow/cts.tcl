@@ -66,9 +66,17 @@ detailed_placement
 
 # CLOCK TREES
 # Leaves drive at most eight sinks, the fanout limit of the cell library
+# A list of cells in FLOW_CTS_BUFFERS limits the builder's choice to them, and FLOW_CTS_MAX_SLEW sets the slew that
+# it aims at on the clock pins. Left empty, each is the builder's own choice.
 estimate_parasitics -placement
+set tree_cells {}
+foreach {setting option} {FLOW_CTS_BUFFERS -buf_list FLOW_CTS_MAX_SLEW -max_slew} {
+  if {[string trim $::env($setting)] ne ""} {
+    lappend tree_cells $option $::env($setting)
+  }
+}
 clock_tree_synthesis -sink_clustering_size $::env(FLOW_CTS_CLUSTER) \
-  -sink_clustering_max_diameter $::env(FLOW_CTS_DIAMETER) -max_skew $::env(FLOW_CTS_MAX_SKEW)
+  -sink_clustering_max_diameter $::env(FLOW_CTS_DIAMETER) -max_skew $::env(FLOW_CTS_MAX_SKEW) {*}$tree_cells
 
 # TAPS FOR THE SRAM CLOCKS
 # Nets reached from clk_acq through buffers and inverters alone, so ahead of every clock gate, with the arrival of the

@@ -104,10 +104,12 @@ compare-models-125-b-bad:
 	test $$status -eq 1 && grep -q '^MODELS-ERROR: rast_func_slow.lib: arc clk_acq -> rec_ready' $(MODELS_OUT)_bad/models.txt
 
 # WORST SLACK BY PATH CLASS
-# Read from a routed database with the parasitics of a sign-off run of the grade's constraints: setup at slow and
-# typical, hold at fast. By default the grade's own layout and sign-off run.
+# Read from a routed database with the parasitics of a sign-off run and the constraints that it was timed with:
+# setup at slow and typical, hold at fast. By default the grade's own layout, sign-off run and constraints; the base
+# is read with CLASS_DB=build/flow/final.odb CLASS_SIGNOFF=build/signoff/rast CLASS_SDC=constraints/rast_func.sdc.
 CLASS_DB ?= build/flow_125/final.odb
 CLASS_SIGNOFF ?= build/signoff/rast_125
+CLASS_SDC ?= constraints/rast_125_func.sdc
 CLASS_OUT ?= build/classes_125
 CLASS_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
@@ -117,7 +119,7 @@ timing-classes:
 	mkdir -p $(CLASS_OUT)
 	for corner in $(CLASS_CORNERS); do \
 	  CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SIGNOFF)/parasitics/$${corner#*:}.spef CLASS_CORNER=$${corner%%:*} \
-	    CLASS_SDC=constraints/rast_125_func.sdc CLASS_REPORT=$(CLASS_OUT)/classes_$${corner%%:*}.txt \
+	    CLASS_SDC=$(CLASS_SDC) CLASS_REPORT=$(CLASS_OUT)/classes_$${corner%%:*}.txt \
 	    $(LAYOUT) scripts/timing_classes.tcl > $(CLASS_OUT)/classes_$${corner%%:*}.log 2>&1 \
 	    || { tail -5 $(CLASS_OUT)/classes_$${corner%%:*}.log; exit 1; }; \
 	done

@@ -110,7 +110,47 @@ set clock_nets [dict create clk_acq [[$block findBTerm clk_acq] getNet] clk_disp
 set scan_enable [[$block findBTerm scan_en] getNet]
 set spare_area 0.0
 set spare_gates {}
+set spare_cells_placed {}
 set map [open $build/spare_map.txt w]
+
+# SPARE FLOPS
+# Each spare flop hangs on a clock leaf and is clocked on every cycle, so it costs clock power while unused. With a
+# reach above 0, a group gets a flop on a clock only where no spare flop on that clock lies within the reach of it,
+# in the order the groups are placed; with 0 every group gets one.
+set flop_reach $::env(FLOW_SPARE_FLOP_REACH)
+set flop_places {}
+proc group_clocks {x y clocks} {
+  if {$::flop_reach <= 0} {
+    return $clocks
+  }
+  set kept {}
+  foreach clock $clocks {
+    set near 0
+    foreach place $::flop_places {
+      lassign $place flop_clock flop_x flop_y
+      if {$flop_clock eq $clock && hypot($flop_x - $x, $flop_y - $y) < $::flop_reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend kept $clock
+    }
+  }
+  return $kept
+}
+
+# Places a group with the flops that group_clocks leaves it, and notes where they stand
+proc place_spares {name x y gates clocks {reach 60.0}} {
+  set clocks [group_clocks $x $y $clocks]
+  set centre [place_group $name $x $y $gates $clocks $reach]
+  if {$centre ne ""} {
+    foreach clock $clocks {
+      lappend ::flop_places [list $clock {*}$centre]
+    }
+  }
+  return $centre
+}
 
 proc make_cell {name master_name x y orient} {
   global block db dbu spare_area map group_name
@@ -121,6 +161,7 @@ proc make_cell {name master_name x y orient} {
   $inst setPlacementStatus PLACED
   set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   puts $map "$group_name $name $master_name [format %.2f $x] [format %.2f $y]"
+  lappend ::spare_cells_placed $inst
   return $inst
 }
 
@@ -241,7 +282,7 @@ foreach channel $channels {
   set step [expr {($right - $left) / $count}]
   foreach y [list [expr {$bottom + $channel_offset}] [expr {$top - $channel_offset}]] {
     for {set i 0} {$i < $count} {incr i} {
-      lappend centres [place_group spare_[incr group] [expr {$left + ($i + 0.5) * $step}] $y $group_gates {clk_acq}]
+      lappend centres [place_spares spare_[incr group] [expr {$left + ($i + 0.5) * $step}] $y $group_gates {clk_acq}]
       if {[lindex $centres end] eq ""} {
         puts "FLOW-ERROR: no room for a spare group in the channel at ($left, $y)"
         exit 1
@@ -274,6 +315,9 @@ for {set i 0} {$i < $hub_sets} {incr i} {
   lappend centres [place_group spare_hub_$i $hub_x $hub_y $group_gates {}]
 }
 lappend centres [place_group spare_hub_flops $hub_x $hub_y {} {clk_acq clk_acq clk_acq clk_acq clk_disp clk_disp}]
+foreach clock {clk_acq clk_disp} {
+  lappend flop_places [list $clock {*}[lindex $centres end]]
+}
 if {[lsearch -exact $centres {}] >= 0} {
   puts "FLOW-ERROR: no room for the spare cluster at the readout hub"
   exit 1
@@ -297,7 +341,7 @@ for {set x [expr {$band_pitch / 2.0}]} {$x < [$die xMax] / double($dbu)} {set x 
     if {$inside} {
       continue
     }
-    set centre [place_group spare_[expr {$group + 1}] $x $y $group_gates {clk_acq} [expr {$band_pitch / 2.0}]]
+    set centre [place_spares spare_[expr {$group + 1}] $x $y $group_gates {clk_acq} [expr {$band_pitch / 2.0}]]
     if {$centre ne ""} {
       lappend centres $centre
       incr group
@@ -341,7 +385,7 @@ foreach row_y $row_bottoms {
         }
       }
       if {!$covered} {
-        set centre [place_group spare_[incr group] $x $y $group_gates {clk_acq}]
+        set centre [place_spares spare_[incr group] $x $y $group_gates {clk_acq}]
         if {$centre eq ""} {
           puts "FLOW-ERROR: no room for a spare group near ($x, $y)"
           exit 1
@@ -372,6 +416,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "FLOW: %d channel groups, %d band groups, %d added for coverage, hub cluster of %d sets and 6 flops" \
   $channel_groups $band_groups $added $hub_sets]
+set spare_flops 0
+foreach inst $spare_cells_placed {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr spare_flops
+  }
+}
+puts [format "FLOW: %d spare flops%s" $spare_flops \
+  [expr {$flop_reach > 0 ? [format ", every group within %.0f um of one on clk_acq" $flop_reach] : ""}]]
 puts [format "FLOW: spares %.0f um2, %.2f%% of %.0f um2 of standard cells" $spare_area \
   [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 

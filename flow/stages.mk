@@ -21,6 +21,8 @@ FLOW_RESET_TREE ?= 0
 
 # SPARES
 FLOW_SPARE_PITCH := 120
+# Above 0, a group gets a spare flop only where none lies within this many microns (flow/spares.tcl)
+FLOW_SPARE_FLOP_REACH ?= 0
 
 # CLOCK TREE
 # The SRAM clocks lead the registers that drive their data inputs, so that the read access fits the cycle and the data
@@ -34,6 +36,10 @@ FLOW_SRAM_CLOCK_TOLERANCE ?= 0.15
 FLOW_SRAM_TAP_REACH ?= 800
 FLOW_SETUP_MARGIN ?= 0.05
 FLOW_HOLD_MARGIN := 0.1
+# The cells that the tree builder may use, and the slew in ns that it aims at on the clock pins; each left empty is
+# the builder's own choice
+FLOW_CTS_BUFFERS ?=
+FLOW_CTS_MAX_SLEW ?=
 
 # ROUTING
 # Routing runs repeat exactly only at a fixed thread count
@@ -47,7 +53,9 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW
   FLOW_SRAM_CLOCK_LEAD=$(FLOW_SRAM_CLOCK_LEAD) FLOW_SRAM_CLOCK_TOLERANCE=$(FLOW_SRAM_CLOCK_TOLERANCE) \
   FLOW_SRAM_TAP_REACH=$(FLOW_SRAM_TAP_REACH) \
   FLOW_SETUP_MARGIN=$(FLOW_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) FLOW_THREADS=$(FLOW_THREADS) \
-  FLOW_ROUTE_TIME_LIMIT=$(FLOW_ROUTE_TIME_LIMIT) FLOW_RESET_TREE=$(FLOW_RESET_TREE)
+  FLOW_ROUTE_TIME_LIMIT=$(FLOW_ROUTE_TIME_LIMIT) FLOW_RESET_TREE=$(FLOW_RESET_TREE) \
+  FLOW_SPARE_FLOP_REACH=$(FLOW_SPARE_FLOP_REACH) FLOW_CTS_BUFFERS="$(FLOW_CTS_BUFFERS)" \
+  FLOW_CTS_MAX_SLEW=$(FLOW_CTS_MAX_SLEW)
 FLOW_WORDS = $(FLOW_SDC) $(FLOW_SIGNAL_LAYERS) $(LAYOUT)
 FLOW_COMMON := flow/setup.tcl $(SDC_FILES)
 
@@ -90,7 +98,7 @@ $(FLOW_BUILD)/4_1_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_BUILD)/4_1_place.sha
 	$(FLOW_ENV) $(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/4_1_place.log
 
 $(FLOW_BUILD)/4_2_spares.sha: STAMP_FILES = $(FLOW_COMMON) flow/spares.tcl
-$(FLOW_BUILD)/4_2_spares.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_SPARE_PITCH)
+$(FLOW_BUILD)/4_2_spares.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_SPARE_PITCH) $(FLOW_SPARE_FLOP_REACH)
 $(FLOW_BUILD)/4_2_spares.odb: $(FLOW_BUILD)/4_1_place.odb $(FLOW_BUILD)/4_2_spares.sha
 	$(FLOW_ENV) $(LAYOUT) flow/spares.tcl 2>&1 | tee $(FLOW_BUILD)/4_2_spares.log
 
@@ -140,7 +148,8 @@ check-floorplan-bad: $(FLOW_BUILD)/4_1_place.odb
 # CLOCK TREE AND ROUTING
 FLOW_ROUTE_COMMON := $(FLOW_COMMON) flow/report.tcl
 FLOW_CTS_WORDS := $(FLOW_CTS_CLUSTER) $(FLOW_CTS_DIAMETER) $(FLOW_CTS_MAX_SKEW) $(FLOW_SRAM_CLOCK_LEAD) \
-  $(FLOW_SRAM_CLOCK_TOLERANCE) $(FLOW_SRAM_TAP_REACH) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_THREADS)
+  $(FLOW_SRAM_CLOCK_TOLERANCE) $(FLOW_SRAM_TAP_REACH) $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN) $(FLOW_THREADS) \
+  $(FLOW_CTS_BUFFERS) $(FLOW_CTS_MAX_SLEW)
 
 $(FLOW_BUILD)/5_cts.sha: STAMP_FILES = $(FLOW_ROUTE_COMMON) flow/cts.tcl
 $(FLOW_BUILD)/5_cts.sha: STAMP_WORDS = $(FLOW_WORDS) $(FLOW_CTS_WORDS)
