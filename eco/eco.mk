@@ -5,6 +5,9 @@ ECO_RTL_BUILD := build/eco
 ECO_BUILD := build/eco$(GRADE_SUFFIX)
 ECO_VARIANTS := stall flag b
 ECO_THREADS := $(THREADS)
+# Above 0, the stall rule repeats its port term with two spare inverters where its NOR stands farther than this many
+# microns from the ready flop (eco/stall.tcl); 0 as released
+ECO_REPEAT_DISTANCE ?= 0
 
 .PHONY: eco eco-stall eco-flag eco-b eco-eq eco-eq-bad eco-rtl
 
@@ -45,12 +48,13 @@ ECO_COMMON := $(FLOW_ROUTE_COMMON) eco/start.tcl eco/finish.tcl
 # $(call eco_stage,VARIANT)
 define eco_stage
 $(ECO_BUILD)/$(1)/inputs.sha: STAMP_FILES = $(ECO_COMMON) $(ECO_SCRIPT_$(1))
-$(ECO_BUILD)/$(1)/inputs.sha: STAMP_WORDS = $(FLOW_WORDS) $(ECO_THREADS) $(ECO_ROUTE_OPTIONS) $(ECO_INPUT_$(1))
+$(ECO_BUILD)/$(1)/inputs.sha: STAMP_WORDS = $(FLOW_WORDS) $(ECO_THREADS) $(ECO_ROUTE_OPTIONS) $(ECO_INPUT_$(1)) \
+  $(ECO_REPEAT_DISTANCE)
 
 $(ECO_BUILD)/$(1)/final.odb $(ECO_BUILD)/$(1)/final.def $(ECO_BUILD)/$(1)/final.v &: \
     $(ECO_INPUT_$(1))/final.odb $(ECO_BUILD)/$(1)/inputs.sha
 	FLOW_BUILD=$(ECO_INPUT_$(1)) FLOW_SDC=$(FLOW_SDC) FLOW_SIGNAL_LAYERS=$(FLOW_SIGNAL_LAYERS) ECO_BUILD=$(ECO_BUILD)/$(1) \
-	  ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \
+	  ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" ECO_REPEAT_DISTANCE=$(ECO_REPEAT_DISTANCE) \
 	  $(LAYOUT) $(ECO_SCRIPT_$(1)) 2>&1 | tee $(ECO_BUILD)/$(1)/eco.log
 
 # The same KLayout merge as the base's GDS, with the same cell layouts

@@ -94,9 +94,27 @@ foreach pin {A B C D} net [concat [list $request_pending] $history] {
 }
 set port_free [drive $gate port_free]
 
+# LONG WIRE TO THE READY FLOP
+# A NOR4 of the smallest size cannot drive much more than 800 um within the library's slew limit at the slow corner.
+# Where ECO_REPEAT_DISTANCE is above 0 and the NOR stands farther than that from the ready flop, two spare inverters
+# near the middle of the way repeat its output. With 0 the net is one wire.
+set ready [register u_ingest.rec_ready]
+set repeat_distance $::env(ECO_REPEAT_DISTANCE)
+lassign [location $gate] gate_x gate_y
+lassign [location $ready] ready_x ready_y
+set distance [expr {abs($gate_x - $ready_x) + abs($gate_y - $ready_y)}]
+if {$repeat_distance > 0 && $distance > $repeat_distance} {
+  set middle [list [expr {($gate_x + $ready_x) / 2.0}] [expr {($gate_y + $ready_y) / 2.0}]]
+  foreach stage {0 1} {
+    set inverter [take_spare sg13g2_inv_2 $middle $lattice]
+    connect $inverter A $port_free
+    set port_free [drive $inverter port_free_$stage]
+  }
+  puts [format "ECO: port_free repeated by two spare inverters, %.0f um from the NOR to the ready flop" $distance]
+}
+
 # READY INPUT
 # The base stall stays as synthesis built it, and a NAND and an inverter beside the ready flop add both terms
-set ready [register u_ingest.rec_ready]
 if {[complemented $ready]} {
   eco_error "the ready flop holds its complement"
 }

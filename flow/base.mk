@@ -25,3 +25,8 @@ FLOW_CTS_MAX_SLEW := 0.25
 # With that tree, the taps within 800 um of some SRAMs come too late for the 0.8 ns lead. Within 2,000 um, as on the
 # grade, every SRAM finds one.
 FLOW_SRAM_TAP_REACH := 2000
+
+# Revision B's stall rule: with spare flops 200 um apart, its NOR of the held requests stood 950 um from the ready
+# flop, and its output reached 3.05 ns of slew at the slow corner against the library's 2.507 ns. Beyond 600 um the
+# script repeats that output with two spare inverters (eco/stall.tcl).
+ECO_REPEAT_DISTANCE := 600
