@@ -37,6 +37,39 @@ revision for all of them. Each copy needs its own connections:
 Firmware tells the revisions apart by ``REVISION``, which each copy answers on its own readout
 stream.
 
+The base of release 1.4
+-----------------------
+
+Release 1.4 lays the base out again for power, with the same RTL, outline and pins
+(``runs/base-power.rst``). What the chip sees change:
+
+- **Power.** 38.56 mW on the workload run at the typical corner, against 41.74 mW in release 1.3,
+  so about 12.7 mW less for the four copies (estimates: zero-delay activity and typical Liberty).
+- **Abstract.** Unchanged: the outline and all 159 pins (229 shapes) equal release 1.3's abstract
+  on layer and place (``scripts/lef_pins.py`` against release 1.3's ``rast.lef``, and
+  ``make check-pins`` against the grade's, which is release 1.3's), and so do the supply straps and
+  their feed points.
+- **Timing models.** The same 230 arcs in each of the six views. Between 163 and 175 arcs a view
+  moved by more than 0.05 ns somewhere in their tables, since the clock tree is new: ``clk_acq``
+  insertion, the ``rec_data``, ``rec_valid`` and ``scan_in`` setup and hold windows (up to 0.29 ns
+  at slow), ``rec_ready``, ``out_data`` and ``scan_out`` clock to output (up to 0.25, 0.19 and
+  0.35 ns at slow), and the reset arcs. ``runs/base-power.rst`` (section Timing views against
+  release 1.3's) lists them by kind. The chip must time the block with release 1.4's views.
+- **Resets at the pins.** What each reset does is unchanged, and so is its synchronizer. The base
+  now has reset trees, as the grade has. In shift mode, where a reset reaches the flops through the
+  test-mode mux, the setup arc of ``rst_acq_n`` falls from up to 4.40 ns to up to 1.93 ns at slow,
+  and that of ``rst_disp_n`` from 2.85 ns to 1.66 ns. In functional mode the reset arcs move by up
+  to 0.25 ns.
+- **Scan chains.** The base keeps 78 of its 309 spare flops, so chains 0 to 6 hold 1,243 or 1,244
+  flops each and chain 7 holds 105, 8,809 scan flops in all. Test patterns must be made again from
+  the new ``build/flow/scan_chains.txt``.
+- **Masks.** The base's layout is new, so are its front-end masks. Revision B of release 1.4 is
+  made on the new base, and its B stepping keeps the new base's front-end masks, not release
+  1.3's.
+- **Spares.** Every group keeps its gates, but a group has a flop only where no spare flop stands
+  within 200 um. Revision B uses 71 spares, two of them inverters that repeat a long wire of the
+  stall rule (``doc/spares.rst``).
+
 Revisions
 ---------
 
@@ -128,17 +161,19 @@ Clocks and resets
      - Skew, slow
    * - ``clk_acq``
      - 10.0 ns
-     - 1.727 ns
-     - 0.747 ns
-     - 0.244 ns
+     - 1.666 ns
+     - 0.712 ns
+     - 0.265 ns
    * - ``clk_disp``
      - 13.333 ns
-     - 0.443 ns
-     - 0.191 ns
-     - 0.020 ns
+     - 0.467 ns
+     - 0.215 ns
+     - 0.021 ns
 
 The insertion is the sign-off command's mean clock arrival and the skew the late skew of
-``make clock-report``, both from the fourth closing run (commit 84a4717, ``runs/signoff-close.rst``).
+``make clock-report``, both of the base of release 1.4 (``runs/base-power.rst``). Release 1.3's were
+1.727 and 0.747 ns of insertion and 0.244 ns of skew for ``clk_acq``, and 0.443, 0.191 and 0.020 ns
+for ``clk_disp``.
 The released views are timed at these periods only. The block's function is specified for
 ``clk_acq`` from 8.0 to 10.0 ns and ``clk_disp`` from 11.111 to 15.0 ns (``doc/interface.rst``,
 Range of periods), and the testbench passes at both ends and the middle of that range.
@@ -174,9 +209,10 @@ Test
 
 - Scan shift runs at 25 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1. ``scan_mode`` hands the
   resets straight from the pins to the flops and keeps the clock gates open.
-- Chains 0 to 6 are clocked by ``clk_acq`` and hold 1,276 or 1,277 flops each. Chain 7 is clocked
-  by ``clk_disp`` and holds 105. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The flow
-  writes the chain order to ``build/flow/scan_chains.txt``. Revision B rewires spare flops that sit
+- Chains 0 to 6 are clocked by ``clk_acq`` and hold 1,243 or 1,244 flops each in the base (1,276
+  or 1,277 in the grade). Chain 7 is clocked by ``clk_disp`` and holds 105. Chain *i* runs from
+  ``scan_in[i]`` to ``scan_out[i]``. The flow writes the chain order to
+  ``build/flow/scan_chains.txt``. Revision B rewires spare flops that sit
   on the chains, but keeps every chain's order and length.
 - The SRAMs' BIST ports are tied off. The SRAMs are tested through the functional path.
 
@@ -197,7 +233,7 @@ Spare cells
 
 Spare groups lie on a 120 um lattice over the standard-cell rows, with a cluster of at least 70
 gate equivalents and six flops beside the readout hub. Every standard cell has a group within
-100 um. ``doc/spares.rst`` maps every group, the cells that revision B uses and what is left, from
+100 um. In the base, a group has a spare flop only where no other stands within 200 um. ``doc/spares.rst`` maps every group, the cells that revision B uses and what is left, from
 the routed databases. The hand-off of revision B carries the same map, one cell a line.
 
 The 125 MHz grade
@@ -225,30 +261,31 @@ gigasample per second, eight samples a beat at 125 MHz. It drops into the same f
      - 10.0 ns
      - 8.0 ns
    * - Setup slack at slow, worst class
-     - +2.306 ns (SRAM read)
+     - +2.204 ns (SRAM read)
      - +0.571 ns (SRAM read)
    * - ``clk_acq`` mean insertion, slow / fast
-     - 1.727 / 0.747 ns
+     - 1.666 / 0.712 ns
      - 1.985 / 0.843 ns
    * - ``clk_acq`` skew, slow
-     - 0.244 ns
+     - 0.265 ns
      - 0.292 ns
    * - Power, workload run, typical corner (estimate)
-     - 41.74 mW at 100 MHz
+     - 38.56 mW at 100 MHz
      - 52.57 mW at 125 MHz
    * - Static drop, VDD / VSS
-     - 0.046% / 0.039%
+     - 0.041% / 0.054%
      - 0.056% / 0.052%
 
-The base column is the fourth closing run (``runs/signoff-close.rst``) and the grade's is its
+The base column is the base of release 1.4 (``runs/base-power.rst``) and the grade's is its
 sign-off run on commit 080e1b4's layout (``runs/grade-125.rst``); skew is that of
-``make clock-report``. Power rests on zero-delay activity and is an estimate. It rises with the
-clock, by 26% for 25% more cycles a second, and the SRAMs take 28.5 mW of the grade's.
+``make clock-report``. Power rests on zero-delay activity and is an estimate. Against release 1.3's base (41.74 mW) it
+rose with the clock by 26% for 25% more cycles a second, and the SRAMs take 28.5 mW of the grade's.
+The grade keeps release 1.3's layout, so it has none of the base's power recovery.
 
 What the chip must change to take the grade:
 
 - Clock ``clk_acq`` at 125 MHz, and deliver it to the pin earlier by the grade's insertion, which is
-  0.26 ns later than the base's at the slow corner.
+  0.32 ns later than the base's at the slow corner.
 - The acquisition controller keeps the same budgets in nanoseconds, 4.0 ns to drive ``rec_valid``,
   ``rec_header`` and ``rec_data`` and 4.5 ns to take ``rec_ready``, now out of a cycle of 8.0 ns.
 - Use the grade's views from ``make handoff-125`` (``build/handoff_125/``), whose functional SDC
@@ -337,7 +374,9 @@ A clock-to-output figure is the late rising arc at an input transition of 0, int
 of 10 fF. Setup and hold figures are the rising constraint at a transition of 0 on both pins, and
 the latencies are the models' longest and shortest clock tree paths at a transition of 0. Earlier
 versions of this table were read on the first routed base and no longer apply. Revision B's
-models (``make handoff-b``) were not read for it.
+models (``make handoff-b``) were not read for it. The base column is that of releases 1.1 to 1.3
+and was not read again on the base of release 1.4, whose arcs moved as section The base of release
+1.4 says.
 
 .. list-table:: Timing model figures, slow / typical / fast (ns)
    :header-rows: 1

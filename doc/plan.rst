@@ -535,4 +535,7 @@ lattice of 120 um over the standard-cell rows. The farthest point of a square of
 120 / sqrt(2) = 84.9 um from a group, which leaves about 15 um for legalization against the 100 um
 rule. The first placement measured 87.6 um at worst (``runs/place-first.rst``). A cluster of at
 least 70 gate equivalents and six flops stands beside the readout hub for the saturation flag of the
-B stepping. Spares come to 4.8% of the standard-cell area, inside the 53%.
+B stepping. Spares come to 4.8% of the standard-cell area, inside the 53%. Since release 1.4 the
+base gives a group a flop only where no spare flop stands within 200 um, since each unused spare
+flop is clocked on every cycle: 78 flops remain, spares come to 3.1%, and the 125 MHz grade keeps a
+flop in every group (``runs/base-power.rst``).

@@ -50,3 +50,11 @@ release 1.3 (629423f): signoff run --release on rast_125_b,0.571,0.000,0.063,0,0
 release 1.3 (629423f): signoff run --release on rast,2.306,0.000,0.064,0,0,924352
 release 1.3 (629423f): signoff run --release on rast_b,2.307,0.000,0.064,0,0,924352
 release 1.3 (629423f): signoff run --release on rast_125,0.571,0.000,0.063,0,0,938137
+base power trial r: reset trees (final extracted; power_mw 42.029),2.253,0.000,0.071,,69,
+base power trial s: spare flop within 200 um (final extracted; power_mw 40.341),2.188,0.000,0.085,,69,
+base power trial c: inverter-only clock tree (final extracted; power_mw 39.936),2.228,0.000,0.076,,69,
+base power trial p: power recovery after each repair (final extracted; power_mw 39.904; dropped),2.226,0.000,0.076,,69,
+base power trial m2: tree aimed at 0.25 ns slew (final extracted; power_mw 38.558; taken),2.245,0.000,0.083,3,69,
+release 1.4 base sign-off (signoff run --record on the layout of 4db171d),2.204,0.000,0.073,0,0,908494
+release 1.4 revision B first sign-off (electrical fail: 3.05 ns slew on the stall rule's NOR),,,,,,
+release 1.4 revision B sign-off (signoff run --record on the layout of 6c166a1),2.206,0.000,0.072,0,0,908494

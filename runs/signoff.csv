@@ -5,19 +5,19 @@ rast,bench_sustained_end_ns,61935
 rast,bench_sustained_start_ns,20940
 rast,bench_sweep_ns,163823
 rast,bench_tall_burst_stall_cycles,6
-rast,cell_area_um2,924352
+rast,cell_area_um2,908494
 rast,core_area_um2,7.44094e+06
 rast,die_area_um2,7.5647e+06
 rast,excepted_endpoints,1952
 rast,exceptions,10
-rast,hold_slack_ns,0.063625
+rast,hold_slack_ns,0.073433
 rast,max_delays_ns,50
 rast,period_ns,10
-rast,power_mw,41.7442
-rast,setup_slack_ns,2.30571
+rast,power_mw,38.5583
+rast,setup_slack_ns,2.20437
 rast,synth_cells,33637
-rast,timed_endpoints,38874
-rast,wire_length_um,3.16436e+06
+rast,timed_endpoints,38412
+rast,wire_length_um,3.11992e+06
 rast_125,bench_stall_cycles,0
 rast_125,bench_sustained_columns,2048
 rast_125,bench_sustained_end_ns,49612
@@ -62,16 +62,16 @@ rast_b,bench_sustained_end_ns,61935
 rast_b,bench_sustained_start_ns,20940
 rast_b,bench_sweep_ns,163823
 rast_b,bench_tall_burst_stall_cycles,6
-rast_b,cell_area_um2,924352
+rast_b,cell_area_um2,908494
 rast_b,core_area_um2,7.44094e+06
 rast_b,die_area_um2,7.5647e+06
 rast_b,excepted_endpoints,1960
 rast_b,exceptions,10
-rast_b,hold_slack_ns,0.063596
+rast_b,hold_slack_ns,0.072289
 rast_b,max_delays_ns,50
 rast_b,period_ns,10
-rast_b,power_mw,41.7594
-rast_b,setup_slack_ns,2.30692
+rast_b,power_mw,38.5723
+rast_b,setup_slack_ns,2.20572
 rast_b,synth_cells,33641
-rast_b,timed_endpoints,38890
-rast_b,wire_length_um,3.1886e+06
+rast_b,timed_endpoints,38428
+rast_b,wire_length_um,3.14484e+06
