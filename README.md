@@ -14,9 +14,20 @@ grade's layout from the grade's own spares.
 
 ![Routed block](doc/layout.png)
 
-The picture is drawn from the routed GDS of the third closing run, on commit 65ce2a1, whose layout is that of release 1.1 (`make layout-image`). The 125 MHz grade's is `doc/layout_125.png` (`make GRADE=125 layout-image`).
+The picture is drawn from the routed GDS of the base of release 1.4, the layout of commit 4db171d (`make layout-image`). The 125 MHz grade's is `doc/layout_125.png` (`make GRADE=125 layout-image`).
 
 ## Status
+
+**Release 1.4, in progress: the base laid out again for power.** The base, `rast`, has the same
+RTL, outline and pins, and takes 38.56 mW on the workload run at the typical corner against release
+1.3's 41.74 mW (7.6% less; estimates from zero-delay activity). The settings are in
+`flow/base.mk`: reset trees, a spare flop only where none stands within 200 um, and a clock tree of
+inverters aimed at 0.25 ns of slew (`runs/base-power.rst`). `signoff run` gave SIGNOFF PASS on
+`rast` (29 passed) and on revision B made again on it, `rast_b` (30 passed), and every project
+check passed on both. The grade's two levels keep release 1.3's routed DEFs byte for byte. What the
+chip sees change is in `doc/integration.rst`, section The base of release 1.4. A clean
+`make signoff` of the release candidate and `signoff run --release` on the four levels are still to
+run, so release 1.3 stays the release until then.
 
 The last whole sign-off (`runs/signoff-close.rst`, sixth run) ran `make signoff` in a clean clone
 of commit 629423f with an empty `build/` and gave **SIGNOFF PASS** on all four levels, `rast`,
@@ -47,42 +58,44 @@ at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns (`mak
 
 ## Targets and results
 
-Layout, timing, power and size figures come from the reports of the fourth closing run, on commit
-84a4717 (`build/signoff/rast/report.json` and `build/signoff/rast_b/report.json`, with the project's
-own checks where named). Throughput, coverage and mutant figures come from the bench sign-off runs
-on commit 483e475 (base) and d6772dc (revision B). The grade's figures come from its sign-off run
+The base and revision B columns come from the release 1.4 sign-off runs: `signoff run
+signoff/rast.toml -j 10 --record` on the layout of commit 4db171d and `signoff run
+signoff/rast_b.toml -j 12 --record` on that of commit 6c166a1 (`build/signoff/rast/report.json`,
+`build/signoff/rast_b/report.json`), with the project's own checks and reports where named
+(`runs/base-power.rst`). The clock-pair runs are RTL runs on commit 483e475 (base) and d6772dc
+(revision B). The grade's figures come from its sign-off run
 ("its sign-off run": `signoff run signoff/rast_125.toml -j 8 --record` on the layout that commit
 080e1b4 builds, `build/signoff/rast_125/report.json`, whose setup, hold, power, area and cells equal the fifth closing
 run's on release 1.2) and from the project's checks and reports on that layout
 (`runs/grade-125.rst`). The `rast_125_b` column comes from its sign-off run on the layout that
 commit 1ba57f8 builds (`build/signoff/rast_125_b/report.json`), `make GRADE=125 eco-paths`,
 `make timing-classes` on both grade databases and its own checks (`runs/eco-125-b.rst`). The sixth
-closing run, on release 1.3, gave the same setup, hold, power, drop and area on all four levels
-(`runs/signoff-close.rst`). The last column names the run for each other row.
+closing run, on release 1.3, gave the same setup, hold, power, drop and area on the grade's two
+levels (`runs/signoff-close.rst`). The last column names the run for each other row.
 
 | Target | Specification | Base (`rast`) | Revision B (`rast_b`) | 125 MHz grade (`rast_125`) | Revision B on the grade (`rast_125_b`) | Run |
 |---|---|---|---|---|---|---|
-| Clock, `clk_acq` | 10.0 ns (grade 8.0 ns), setup uncertainty 0.3 ns | setup slack +2.306 ns at slow (1.08 V, 125 C), 5% OCV; +4.069 typical, +4.636 fast | +2.307 ns at slow | +0.571 ns at slow (the SRAM read), +2.047 typical, +2.642 fast; every path class +0.57 ns or more | +0.571 ns at slow (the SRAM read), +2.046 typical, +2.643 fast; every path class +0.57 ns or more; paths through the change +1.373 ns or more (`rec_ready` +1.618) | closing run on 84a4717; grade: its sign-off run, `runs/grade-125.rst` |
-| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.655 ns in the flow's extracted report | +3.654 ns in the ECO's report | met; +3.472 ns in the flow's extracted report | met inside the figure above | closing run on 84a4717, `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt`, `build/flow_125/final_timing.rpt` |
-| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.234 / +0.132 / +0.064 ns | +0.234 / +0.132 / +0.064 ns | +0.239 / +0.133 / +0.063 ns | +0.239 / +0.134 / +0.063 ns; through the change +0.137 ns at fast | closing run on 84a4717; grade: its sign-off run |
-| Scan shift mode | 40 ns, both clocks | setup +28.885 ns at slow (+31.547 typical, +32.299 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.064 ns | setup +28.881 ns, hold +0.064 ns | setup +30.046 ns at slow (+31.429 typical, +32.205 fast); hold +0.063 ns | setup +30.000 ns at slow; hold +0.063 ns | closing run on 84a4717; grade: its sign-off run |
-| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.075 ns (`clk_acq`), 0.011 ns (`clk_disp`) | 0.075 ns, 0.011 ns | met at 8.0 ns; 0.150 ns, 0.009 ns | met at 8.0 ns; port-register skew 0.151 ns (`clk_acq`) | closing run on 84a4717; grade: its sign-off run |
-| `clk_acq` tree | | skew 0.244 ns late at slow, extracted; 671 hold cells; SRAM clocks 0.69 to 0.85 ns ahead | unchanged (frozen) | skew 0.292 ns; 679 hold cells; SRAM clocks 1.01 to 1.16 ns ahead | unchanged (frozen) | `make clock-report` on 84a4717 and on the grade, `runs/hold-sram.rst`, `runs/grade-125.rst` |
-| Reset trees | | the repair's buffer chains: last `clk_acq` reset pin 4.10 ns after the mux, skew 3.20 ns at slow | the base's | a buffer tree from each test-mode mux: last pin 1.12 ns after the mux, skew 0.19 ns; recovery +5.37 ns, removal +0.45 ns | the grade's; four spare flops on nets with room: spread at slow 0.88 ns, recovery +5.33 ns, removal +0.33 ns | `make timing-classes` on both layouts, `runs/grade-125.rst` |
-| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | 0 over 2,048 at 8.0 ns | 0 over 2,048 at 8.0 ns | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
-| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | 32,077 logic cells, 33,502 synthesized cells | 31,951 logic cells, 33,532 synthesized cells (patched RTL alone) | closing run on 84a4717; grade: its sign-off run |
-| Outline and pins | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L) | same | same outline and all 159 pins (`make check-pins`) | the grade's outline and all 159 pins (`make check-pins-125-b`) | closing run on 84a4717; grade: its sign-off run |
-| Starting utilization | 53% over the L | 53.81% placed (`make check-floorplan`) | same cells | 53.86% placed | same cells | closing run on 84a4717; `make GRADE=125 check-floorplan` |
-| Static IR drop | 3% per rail | 0.046% VDD, 0.039% VSS (feed at assumed TopMetal2 crossings) | same | 0.056% VDD, 0.052% VSS | 0.056% VDD, 0.052% VSS | closing run on 84a4717; grade: its sign-off run |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | same | same | closing run on 84a4717; grade: its sign-off run |
-| Spare cells | 2% of cell area, a group within 100 um of every cell | 4.89%, farthest cell 86.6 um, 2,805 spares | 69 spares used, 2,736 left | 4.87%, farthest cell 88.4 um, 2,805 spares, none used | 69 spares used, 2,736 left (`doc/spares_125.rst`) | closing run on 84a4717, `doc/spares.rst` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | same | same; both antenna decks 0 markers | closing run on 84a4717, `runs/antenna-gds.rst`; grade: its sign-off run and `make GRADE=125 check-antenna-gds` |
-| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | 100% (502), 100% (241) at 8.0 ns | 100%, 100% at 8.0 ns | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20), the base's survivors | 90% (27 of 30), 85% (17 of 20), revision B's survivors | bench sign-off on 483e475 and d6772dc; grade: its sign-off run |
+| Clock, `clk_acq` | 10.0 ns (grade 8.0 ns), setup uncertainty 0.3 ns | setup slack +2.204 ns at slow (1.08 V, 125 C), 5% OCV; +4.074 typical, +4.634 fast; every path class +2.20 ns or more (the SRAM read) | +2.206 ns at slow; paths through the change +2.848 ns or more (`rec_ready`) | +0.571 ns at slow (the SRAM read), +2.047 typical, +2.642 fast; every path class +0.57 ns or more | +0.571 ns at slow (the SRAM read), +2.046 typical, +2.643 fast; every path class +0.57 ns or more; paths through the change +1.373 ns or more (`rec_ready` +1.618) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run, `runs/grade-125.rst` |
+| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.617 ns in the flow's extracted report | +3.618 ns in the ECO's report | met; +3.472 ns in the flow's extracted report | met inside the figure above | release 1.4 sign-off runs (`runs/base-power.rst`), `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt`, `build/flow_125/final_timing.rpt` |
+| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.216 / +0.138 / +0.073 ns | +0.216 / +0.138 / +0.072 ns; through the change +0.164 ns at fast | +0.239 / +0.133 / +0.063 ns | +0.239 / +0.134 / +0.063 ns; through the change +0.137 ns at fast | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Scan shift mode | 40 ns, both clocks | setup +30.205 ns at slow (+31.511 typical, +32.268 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.073 ns | setup +30.205 ns, hold +0.072 ns | setup +30.046 ns at slow (+31.429 typical, +32.205 fast); hold +0.063 ns | setup +30.000 ns at slow; hold +0.063 ns | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.139 ns (`clk_acq`), 0.010 ns (`clk_disp`) | 0.136 ns (`clk_acq`) | met at 8.0 ns; 0.150 ns, 0.009 ns | met at 8.0 ns; port-register skew 0.151 ns (`clk_acq`) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| `clk_acq` tree |  | inverters alone, aimed at 0.25 ns slew (103 ps at the pins at typical); skew 0.265 ns late at slow, extracted; 1,130 hold cells; SRAM clocks 0.69 to 0.91 ns ahead | unchanged (frozen) | skew 0.292 ns; 679 hold cells; SRAM clocks 1.01 to 1.16 ns ahead | unchanged (frozen) | `make clock-report` on the release 1.4 base and on the grade, `runs/base-power.rst`, `runs/grade-125.rst` |
+| Reset trees |  | a buffer tree from each test-mode mux: last `clk_acq` pin 1.14 ns after the mux, skew 0.23 ns at slow; recovery +7.36 ns, removal +0.45 ns (release 1.3: buffer chains, last pin 4.10 ns, skew 3.20 ns) | the base's; four spare flops on nets with room, the flag register on the root buffer's net: recovery +7.76 ns, removal +0.34 ns | a buffer tree from each test-mode mux: last pin 1.12 ns after the mux, skew 0.19 ns; recovery +5.37 ns, removal +0.45 ns | the grade's; four spare flops on nets with room: spread at slow 0.88 ns, recovery +5.33 ns, removal +0.33 ns | `make timing-classes` and `make eco-paths` on the layouts, `runs/base-power.rst`, `runs/grade-125.rst` |
+| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | 0 over 2,048 at 8.0 ns | 0 over 2,048 at 8.0 ns | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | 32,077 logic cells, 33,502 synthesized cells | 31,951 logic cells, 33,532 synthesized cells (patched RTL alone) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Outline and pins | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L); outline and all 159 pins equal to release 1.3's abstract | same | same outline and all 159 pins (`make check-pins`) | the grade's outline and all 159 pins (`make check-pins-125-b`) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Starting utilization | 53% over the L | 53.51% placed (`make check-floorplan`) | same cells | 53.86% placed | same cells | release 1.4 sign-off runs (`runs/base-power.rst`); `make GRADE=125 check-floorplan` |
+| Static IR drop | 3% per rail | 0.041% VDD, 0.054% VSS (feed at assumed TopMetal2 crossings) | same | 0.056% VDD, 0.052% VSS | 0.056% VDD, 0.052% VSS | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | same | same | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Spare cells | 2% of cell area, a group within 100 um of every cell | 3.08%, farthest cell 87.4 um, 2,343 spares in 314 groups, 78 of them flops (a flop only where none stands within 200 um) | 71 spares used, 2,272 left | 4.87%, farthest cell 88.4 um, 2,805 spares, none used | 69 spares used, 2,736 left (`doc/spares_125.rst`) | release 1.4 sign-off runs (`runs/base-power.rst`), `doc/spares.rst` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | same | same; both antenna decks 0 markers | release 1.4 sign-off runs (`runs/base-power.rst`), `runs/antenna-gds.rst`; grade: its sign-off run and `make GRADE=125 check-antenna-gds` |
+| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | 100% (502), 100% (241) at 8.0 ns | 100%, 100% at 8.0 ns | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20), the base's survivors | 90% (27 of 30), 85% (17 of 20), revision B's survivors | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
 | Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | the base's runs at 8.0 ns | revision B's runs at 8.0 ns | `make bench-ratios` on 483e475 and d6772dc |
-| Power | (recorded) | 41.74 mW on the workload run, typical corner (estimate: zero-delay activity) | 41.76 mW | 52.57 mW on the workload run at 125 MHz (estimate) | 52.59 mW on the workload run at 125 MHz (estimate) | closing run on 84a4717; grade: its sign-off run |
-| Frozen base | placement, base layers, pins, outline, clock tree kept | | 0 changes in each; 0 cells added, removed, resized or moved; 223 nets rerouted | | 0 changes in each against the grade; 0 cells added, removed, resized or moved; 231 nets rerouted | closing run on 84a4717 |
-| GDS XOR against the base | clean below Metal1 | | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers | | clean against the grade on the same 10 layers (`make GRADE=125 check-xor`) | closing run on 84a4717 (`make check-xor`) |
+| Power | (recorded) | 38.56 mW on the workload run, typical corner (estimate: zero-delay activity); release 1.3's 41.74 mW | 38.57 mW | 52.57 mW on the workload run at 125 MHz (estimate) | 52.59 mW on the workload run at 125 MHz (estimate) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
+| Frozen base | placement, base layers, pins, outline, clock tree kept |  | 0 changes in each; 0 cells added, removed, resized or moved; 225 nets rerouted (92 and 133) |  | 0 changes in each against the grade; 0 cells added, removed, resized or moved; 231 nets rerouted | release 1.4 sign-off runs (`runs/base-power.rst`) |
+| GDS XOR against the base | clean below Metal1 |  | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers |  | clean against the grade on the same 10 layers (`make GRADE=125 check-xor`) | release 1.4 sign-off runs (`runs/base-power.rst`) (`make check-xor`) |
 
 Open items and limits of what was checked:
 
@@ -99,7 +112,14 @@ Open items and limits of what was checked:
 - In `rast_125_b` the saturation flag register takes its reset from the root net of the grade's
   reset tree, since the leaf beside it has no load to spare. Removal there is +0.334 ns against the
   grade's +0.454 ns, and the tree's spread at slow grows from 0.19 to 0.88 ns. A later ECO could
-  prefer a net of the same tree level.
+  prefer a net of the same tree level. Revision B on the release 1.4 base meets the same case: its
+  flag register hangs on the net of the reset tree's root buffer, with removal +0.341 ns.
+- In `rast_125_b` the stall rule's NOR drives an 838 um wire to the ready flop, at 2.398 ns of slew
+  at slow against the library's 2.507 ns. The base's revision B repeats that wire with two spare
+  inverters (`ECO_REPEAT_DISTANCE`); the grade's stays as released.
+- The base's workload power misses the aim of 8% (38.40 mW) by 0.16 mW. The rest needs RTL: clock
+  gates on the readout's, ingest's, banks' and FIFO's ungated registers, and fewer enabled SRAM
+  cycles, proposed with their estimates in `runs/base-power.rst`.
 - `make ci` runs its four groups side by side and took 15.5 minutes (930 s) on a fresh clone of
   commit 18514bf with an empty home folder, with `rast_125_b`'s bench and both revision B levels'
   early sign-off added and no check dropped, within the aim of 20. About its first ten minutes ran
@@ -149,11 +169,13 @@ the `signoff` command, which is the project's sign-off. The IHP SG13G2 kit is re
 | `make handoff`, `make handoff-b` | The hand-off views of the base in `build/handoff/` and of revision B in `build/handoff_b/` |
 | `make GRADE=125 ...`, `make gds-125`, `make handoff-125` | Any target of the flow for the 125 MHz grade, in its own folders (`build/synth_125`, `build/flow_125`, `build/handoff_125`) with the settings of `flow/grade_125.mk` |
 | `make check-pins`, `make check-pins-bad` | The grade's abstract against the base's, outline and every pin; the `-bad` target moves one pin and must fail |
-| `make baseline-125`, `make timing-classes` | The routed base timed at 8.0 ns by the sign-off command's timing checks, and the worst path of each class of a routed layout |
+| `make baseline-125`, `make timing-classes` | The routed base timed at 8.0 ns by the sign-off command's timing checks, and the worst path of each class of a routed layout (the grade's constraints unless `CLASS_SDC` names others) |
 | `make spare-map-125` | The grade's spare map and its picture |
 | `make eco-125`, `make synth-125-b`, `make handoff-125-b`, `make spare-map-125-b` | Revision B on the grade: both ECO scripts on the grade's routed layout with their proofs, its RTL synthesized alone at 8.0 ns, its hand-off views in `build/handoff_125_b/` and its spare map |
 | `make check-pins-125-b`, `make check-pins-125-b-bad` | Revision B on the grade against the grade's abstract, outline and every pin; the `-bad` target moves one pin and must fail |
 | `make eco-paths`, `make GRADE=125 eco-paths` | Every path through the nets that revision B changes, setup at slow and hold at fast, beside the same endpoint on the unchanged layout, and the wire that each spare added |
+| `make power-breakdown`, `make power-breakdown-bad` | The sign-off run's workload power split by class and unit, with the register clock pins behind clock gates; the `-bad` target cuts the power table and must fail |
+| `make power-profile` | The workload's port test replayed on the routed base at the typical corner, at zero delay and with gate delays (glitches) |
 | `make scan-hold` | The scan links that carry hold cells in the base and the grade, with the clock arrival and leaf at each end |
 | `make model` | The protocol models (outside CI) |
 | `make signoff` | Every stage from a clean checkout to the GDS of the base, revision B, the 125 MHz grade and its revision B, the whole sign-off of `rast`, `rast_b`, `rast_125` and `rast_125_b` in turn, and the project's own checks on each beside them |
