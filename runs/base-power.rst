@@ -349,6 +349,10 @@ databases and parasitics (``CLASS_SDC=constraints/rast_func.sdc``, 10.0 ns).
      - 3,164,360 um
      - 3,119,919 um
 
+The laypnr report of the port test (``make power-profile``) on the new base gave 36.1 mW at zero
+delay and 36.7 mW with gate delays (glitches 1.5% of the replayed 3,994 edges), against 38.7 and
+39.3 mW on release 1.3's base; its figures decide nothing here.
+
 Hold cells rose by 459, since the slower clock edges and the inverter tree move the clock
 arrivals at the fast corner; they cost 0.008 mW more. The tree's slew of 103 ps at typical keeps
 47 ps from the limit.
@@ -705,3 +709,14 @@ against the new base's DEF), setup +2.206 ns at slow, hold +0.072 ns at fast, an
 layers) with ``check-xor-bad`` differing on 5 of 10 layers, both antenna decks (0 markers), and
 ``make handoff-b`` ("ports and 159 LEF pins as in build/handoff", "spares used by change: flag 42
 stall 29", "views consistent") with ``handoff-b-check-bad`` failing on the moved flop's XOR.
+
+Not run
+-------
+
+- The clean ``make signoff`` of the release candidate and ``signoff run --release`` on the four
+  levels from it: the first was started on commit 239fdb7 and is recorded in
+  ``runs/signoff-close.rst`` once it has ended; the release runs follow it.
+- No other reset net was tried for revision B's flag register, and no layout with the spare flops
+  placed by anything but their distance.
+- The timing-model table of ``doc/integration.rst`` (section Hand-off views) was not read again on
+  the new base.
