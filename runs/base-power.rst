@@ -713,9 +713,9 @@ stall 29", "views consistent") with ``handoff-b-check-bad`` failing on the moved
 Not run
 -------
 
-- The clean ``make signoff`` of the release candidate and ``signoff run --release`` on the four
-  levels from it: the first was started on commit 239fdb7 and is recorded in
-  ``runs/signoff-close.rst`` once it has ended; the release runs follow it.
+- ``signoff run --release`` on the four levels. The clean ``make signoff`` of commit 239fdb7 gave
+  SIGNOFF PASS on all four levels with every project check (``runs/signoff-close.rst``, seventh
+  run); the release runs from that commit are still to run.
 - No other reset net was tried for revision B's flag register, and no layout with the spare flops
   placed by anything but their distance.
 - The timing-model table of ``doc/integration.rst`` (section Hand-off views) was not read again on

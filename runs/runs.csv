@@ -58,3 +58,7 @@ base power trial m2: tree aimed at 0.25 ns slew (final extracted; power_mw 38.55
 release 1.4 base sign-off (signoff run --record on the layout of 4db171d),2.204,0.000,0.073,0,0,908494
 release 1.4 revision B first sign-off (electrical fail: 3.05 ns slew on the stall rule's NOR),,,,,,
 release 1.4 revision B sign-off (signoff run --record on the layout of 6c166a1),2.206,0.000,0.072,0,0,908494
+seventh closing run (clean make signoff of 239fdb7): rast,2.204,0.000,0.073,0,0,908494
+seventh closing run (clean make signoff of 239fdb7): rast_b,2.206,0.000,0.072,0,0,908494
+seventh closing run (clean make signoff of 239fdb7): rast_125,0.571,0.000,0.063,0,0,938137
+seventh closing run (clean make signoff of 239fdb7): rast_125_b,0.571,0.000,0.063,0,0,938137

@@ -373,3 +373,32 @@ Not run
 
 Density and fill, and timing at clock frequencies other than the nominal ones. The bench runs at
 other clock periods (``runs/bench-ratios.rst``), but the layout is timed at the nominal ones.
+
+Seventh run: commit 239fdb7, the base of release 1.4
+----------------------------------------------------
+
+Commit 239fdb7 carries the base laid out again for power (``flow/base.mk``, ``runs/base-power.rst``),
+revision B made again on it, and the grade's two levels unchanged. ``make signoff
+SIGNOFF_FLAGS="-j 12" ANTENNA_THREADS=3`` ran in a fresh clone of it beside the working tree, with
+an empty ``build/``, from 00:24 to 02:55 (2 h 31 min), and ended with status 0::
+
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rast_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_125_b: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` was compared on each level, 21 of 21 figures within 2% of ``runs/signoff.csv``, and
+``frozen`` passed on both revision B levels. ``power_mw`` was 38.558 mW on ``rast``, 38.572 on
+``rast_b``, 52.570 on ``rast_125`` and 52.588 on ``rast_125_b``. The project's checks
+(``build/signoff-checks.log``) ended with ``signoff-checks: status 0``: the base's floorplan (53.51%,
+spares 3.08%, farthest cell 87.4 um, chains of 1,243 to 1,244 flops and one of 105), scan and reset
+X on every level, both antenna decks with 0 markers on all four GDS, the XOR of each revision B
+against its base CLEAN below Metal1 with the grade's bad input differing on 5 of 10 layers, and the
+pin comparisons with both bad inputs failing.
+
+The routed DEFs, SHA-256: base ``28ed636375a6...`` and revision B ``eb52b3934443...``, equal to the
+working build where they were signed off; grade ``1ea2da6a46bb...`` and ``rast_125_b``
+``d344eeaf8bd6...``, byte for byte release 1.3's.
+
+``signoff run --release`` on the four levels from this commit has not been run yet, so release 1.3
+stays the release.
