@@ -715,7 +715,8 @@ Not run
 
 - ``signoff run --release`` on the four levels. The clean ``make signoff`` of commit 239fdb7 gave
   SIGNOFF PASS on all four levels with every project check (``runs/signoff-close.rst``, seventh
-  run); the release runs from that commit are still to run.
+  run); the release run of ``rast`` from it passed (30 passed), and those of the other three levels are
+  still to run.
 - No other reset net was tried for revision B's flag register, and no layout with the spare flops
   placed by anything but their distance.
 - The timing-model table of ``doc/integration.rst`` (section Hand-off views) was not read again on

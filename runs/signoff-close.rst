@@ -400,5 +400,7 @@ The routed DEFs, SHA-256: base ``28ed636375a6...`` and revision B ``eb52b3934443
 working build where they were signed off; grade ``1ea2da6a46bb...`` and ``rast_125_b``
 ``d344eeaf8bd6...``, byte for byte release 1.3's.
 
-``signoff run --release`` on the four levels from this commit has not been run yet, so release 1.3
+``signoff run signoff/rast.toml --release -j 14`` from the same clone and build then gave
+``SIGNOFF PASS rast: 30 passed`` in 12 minutes, with ``record`` 21 of 21. The release runs of
+``rast_b``, ``rast_125`` and ``rast_125_b`` from this commit have not been run yet, so release 1.3
 stays the release.

@@ -27,8 +27,9 @@ inverters aimed at 0.25 ns of slew (`runs/base-power.rst`). `signoff run` gave S
 check passed on both. The grade's two levels keep release 1.3's routed DEFs byte for byte. What the
 chip sees change is in `doc/integration.rst`, section The base of release 1.4. A clean
 `make signoff` of commit 239fdb7 gave SIGNOFF PASS on all four levels with every project check in
-2 h 31 min (`runs/signoff-close.rst`, seventh run). `signoff run --release` on the four levels from
-that commit is still to run, so release 1.3 stays the release until then.
+2 h 31 min (`runs/signoff-close.rst`, seventh run). From that commit `signoff run --release` passed on
+`rast` (30 passed); the release runs of `rast_b`, `rast_125` and `rast_125_b` are still to run, so
+release 1.3 stays the release until then.
 
 The last whole sign-off (`runs/signoff-close.rst`, sixth run) ran `make signoff` in a clean clone
 of commit 629423f with an empty `build/` and gave **SIGNOFF PASS** on all four levels, `rast`,
