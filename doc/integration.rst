@@ -368,57 +368,86 @@ map with used cells.
      - ``rast_xor.txt``
      - Revision B only. The comparison with the base below Metal1.
 
-The figures below were read from the models that ``make handoff`` and ``make handoff-125`` write
-on the layouts of release 1.1 and of the grade, the functional models unless the row names shift.
-A clock-to-output figure is the late rising arc at an input transition of 0, interpolated to a load
-of 10 fF. Setup and hold figures are the rising constraint at a transition of 0 on both pins, and
-the latencies are the models' longest and shortest clock tree paths at a transition of 0. Earlier
-versions of this table were read on the first routed base and no longer apply. Revision B's
-models (``make handoff-b``) were not read for it. The base column is that of releases 1.1 to 1.3
-and was not read again on the base of release 1.4, whose arcs moved as section The base of release
-1.4 says.
+The figures below come from ``make model-figures`` (``scripts/compare_models.py figures``), which
+reads them from the models that ``make handoff``, ``make handoff-b`` and ``make handoff-125`` write,
+the functional models unless the row names shift. It read the layouts of release 1.4: the base's
+routed DEF ``28ed636375a6...``, revision B's ``eb52b3934443...`` and the grade's ``1ea2da6a46bb...``.
+The column of releases 1.1 to 1.3 was read by the same script from a build of release 1.3's base,
+and equals the figures that this table gave for it before. A clock-to-output figure is the late
+rising arc at an input transition of 0, interpolated to a load of 10 fF. Setup and hold figures are
+the rising constraint at a transition of 0 on both pins, and the latencies are the models' longest
+and shortest clock tree paths at a transition of 0. Each corner's view is written in a session of
+its own, so the fast figures are the fast corner's own: at fast, ``rec_ready`` leaves 0.848 ns after
+the clock against 2.170 ns at slow. ``make model-figures-bad`` drops ``rec_ready``'s arcs from the
+base's slow functional view, and the script then fails.
 
 .. list-table:: Timing model figures, slow / typical / fast (ns)
    :header-rows: 1
 
    * - Figure
-     - Base
+     - Base, release 1.4
+     - Base, releases 1.1 to 1.3
+     - Revision B, release 1.4
      - 125 MHz grade
    * - ``rec_ready`` clock to output, rise
+     - 2.170 / 1.321 / 0.848
      - 2.181 / 1.340 / 0.874
+     - 2.173 / 1.323 / 0.849
      - 2.421 / 1.492 / 0.973
    * - ``out_valid`` clock to output, rise
+     - 1.133 / 0.699 / 0.458
      - 1.118 / 0.684 / 0.442
+     - 1.133 / 0.699 / 0.458
      - 1.336 / 0.819 / 0.531
    * - ``scan_out[0]`` clock to output, rise
+     - 2.677 / 1.574 / 0.973
      - 2.587 / 1.586 / 1.028
+     - 2.682 / 1.577 / 0.975
      - 2.754 / 1.655 / 1.047
    * - ``rec_valid`` setup
+     - 1.075 / 0.687 / 0.427
      - 0.873 / 0.543 / 0.327
+     - 1.073 / 0.685 / 0.426
      - 0.212 / 0.131 / 0.065
    * - ``rec_data[0]`` hold
+     - 0.893 / 0.545 / 0.350
      - 1.080 / 0.673 / 0.442
+     - 0.896 / 0.547 / 0.351
      - 1.179 / 0.736 / 0.485
    * - ``scan_in[0]`` hold
+     - 0.845 / 0.547 / 0.374
      - 1.058 / 0.677 / 0.454
+     - 0.839 / 0.544 / 0.373
      - 1.119 / 0.716 / 0.479
    * - ``clk_acq`` latency, max
+     - 1.580 / 0.967 / 0.633
      - 1.758 / 1.084 / 0.707
+     - 1.583 / 0.969 / 0.634
      - 1.887 / 1.162 / 0.751
    * - ``clk_acq`` latency, min
+     - 0.659 / 0.401 / 0.267
      - 0.864 / 0.537 / 0.354
+     - 0.661 / 0.403 / 0.268
      - 0.733 / 0.462 / 0.300
    * - ``clk_disp`` latency, max
+     - 0.283 / 0.185 / 0.134
      - 0.282 / 0.180 / 0.125
+     - 0.283 / 0.185 / 0.134
      - 0.409 / 0.259 / 0.177
    * - ``rst_acq_n`` setup to ``clk_acq``, functional
+     - -0.561 / -0.328 / -0.197
      - -0.598 / -0.389 / -0.260
+     - -0.567 / -0.331 / -0.199
      - -0.691 / -0.433 / -0.283
    * - ``rst_acq_n`` setup to ``clk_acq``, shift
+     - 1.298 / 0.816 / 0.528
      - 3.774 / 2.295 / 1.454
+     - 1.330 / 0.837 / 0.541
      - 1.195 / 0.735 / 0.473
 
 The spread of ``clk_acq`` latency comes from the SRAM clocks, which lead the bank registers on
-purpose, by 0.69 to 0.85 ns in the base and 1.01 to 1.16 ns in the grade at the slow corner. The
-grade's shift-mode reset arc is shorter because its reset trees reach every flop within 1.12 ns of
-the test-mode mux, where the base's buffer chains take up to 4.1 ns.
+purpose, by 0.69 to 0.91 ns in the base of release 1.4 (0.69 to 0.85 ns in releases 1.1 to 1.3)
+and 1.01 to 1.16 ns in the grade at the slow corner. The shift-mode reset arc of the base of
+release 1.4 is about as short as the grade's, since both now have reset trees: the last ``clk_acq``
+reset pin is 1.14 ns after the test-mode mux in the base and 1.12 ns in the grade, where the buffer
+chains of releases 1.1 to 1.3 took up to 4.1 ns.

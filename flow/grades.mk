@@ -103,6 +103,34 @@ compare-models-125-b-bad:
 	cat $(MODELS_OUT)_bad/models.txt; \
 	test $$status -eq 1 && grep -q '^MODELS-ERROR: rast_func_slow.lib: arc clk_acq -> rec_ready' $(MODELS_OUT)_bad/models.txt
 
+# FIGURES OF THE HAND-OFF TABLE
+# A report, not a check: the figures of the timing-model table in doc/integration.rst, section Hand-off views, read
+# from the views that make handoff, handoff-b and handoff-125 write. The bad input drops rec_ready's arcs from the
+# base's slow functional view.
+FIGURES_FOLDERS ?= build/handoff build/handoff_b build/handoff_125
+FIGURES_OUT ?= build/model_figures
+
+.PHONY: model-figures model-figures-bad
+
+model-figures:
+	$(MAKE) --no-print-directory handoff handoff-b handoff-125
+	mkdir -p $(FIGURES_OUT)
+	$(PYTHON) scripts/compare_models.py figures $(FIGURES_FOLDERS) > $(FIGURES_OUT)/figures.txt; \
+	  status=$$?; cat $(FIGURES_OUT)/figures.txt; exit $$status
+
+model-figures-bad:
+	$(MAKE) --no-print-directory handoff
+	rm -rf $(FIGURES_OUT)_bad
+	mkdir -p $(FIGURES_OUT)_bad
+	for view in build/handoff/rast_*_*.lib; do ln -s $(CURDIR)/$$view $(FIGURES_OUT)_bad/; done
+	rm $(FIGURES_OUT)_bad/rast_func_slow.lib
+	$(PYTHON) scripts/compare_models.py drop build/handoff/rast_func_slow.lib rec_ready $(FIGURES_OUT)_bad/rast_func_slow.lib
+	status=0; $(PYTHON) scripts/compare_models.py figures $(FIGURES_OUT)_bad > $(FIGURES_OUT)_bad/figures.txt \
+	  || status=$$?; \
+	cat $(FIGURES_OUT)_bad/figures.txt; \
+	test $$status -eq 1 && grep -q '^MODELS-ERROR: .*rast_func_slow.lib: no rising_edge arc on pin rec_ready' \
+	  $(FIGURES_OUT)_bad/figures.txt
+
 # WORST SLACK BY PATH CLASS
 # Read from a routed database with the parasitics of a sign-off run and the constraints that it was timed with:
 # setup at slow and typical, hold at fast. By default the grade's own layout, sign-off run and constraints; the base

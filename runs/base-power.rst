@@ -536,6 +536,13 @@ The views' clock-to-output range at slow is 0.027 to 4.838 ns in release 1.3 and
 4.949 ns in the new base. The release 1.3 views were read from a build of that commit on this
 machine; the comparison was run once by hand and is not a make target.
 
+``make model-figures`` (the ``figures`` mode of ``scripts/compare_models.py``, added after commit
+239fdb7) then read the figures of the hand-off table in ``doc/integration.rst`` (section Hand-off
+views) from the views of the new base, its revision B and the grade, and the same script on release
+1.3's base views gave the table's earlier base column figure for figure (33 of 33). The table now
+has both base columns. ``make model-figures-bad`` failed as it should, on ``rec_ready``'s dropped
+arcs.
+
 Revision B on the new base
 --------------------------
 
@@ -719,5 +726,3 @@ Not run
   still to run.
 - No other reset net was tried for revision B's flag register, and no layout with the spare flops
   placed by anything but their distance.
-- The timing-model table of ``doc/integration.rst`` (section Hand-off views) was not read again on
-  the new base.

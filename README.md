@@ -172,6 +172,7 @@ the `signoff` command, which is the project's sign-off. The IHP SG13G2 kit is re
 | `make GRADE=125 ...`, `make gds-125`, `make handoff-125` | Any target of the flow for the 125 MHz grade, in its own folders (`build/synth_125`, `build/flow_125`, `build/handoff_125`) with the settings of `flow/grade_125.mk` |
 | `make check-pins`, `make check-pins-bad` | The grade's abstract against the base's, outline and every pin; the `-bad` target moves one pin and must fail |
 | `make baseline-125`, `make timing-classes` | The routed base timed at 8.0 ns by the sign-off command's timing checks, and the worst path of each class of a routed layout (the grade's constraints unless `CLASS_SDC` names others) |
+| `make model-figures` | The figures of the hand-off table in `doc/integration.rst` (clock-to-output, setup, hold, latencies), read from the base's, revision B's and the grade's timing views; `make model-figures-bad` fails on a view with one pin's arcs dropped |
 | `make spare-map-125` | The grade's spare map and its picture |
 | `make eco-125`, `make synth-125-b`, `make handoff-125-b`, `make spare-map-125-b` | Revision B on the grade: both ECO scripts on the grade's routed layout with their proofs, its RTL synthesized alone at 8.0 ns, its hand-off views in `build/handoff_125_b/` and its spare map |
 | `make check-pins-125-b`, `make check-pins-125-b-bad` | Revision B on the grade against the grade's abstract, outline and every pin; the `-bad` target moves one pin and must fail |
