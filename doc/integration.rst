@@ -54,7 +54,8 @@ Release 1.4 lays the base out again for power, with the same RTL, outline and pi
   insertion, the ``rec_data``, ``rec_valid`` and ``scan_in`` setup and hold windows (up to 0.29 ns
   at slow), ``rec_ready``, ``out_data`` and ``scan_out`` clock to output (up to 0.25, 0.19 and
   0.35 ns at slow), and the reset arcs. ``runs/base-power.rst`` (section Timing views against
-  release 1.3's) lists them by kind. The chip must time the block with release 1.4's views.
+  release 1.3's) lists them by kind, and the table of section Hand-off views gives both bases'
+  figures. The chip must time the block with release 1.4's views.
 - **Resets at the pins.** What each reset does is unchanged, and so is its synchronizer. The base
   now has reset trees, as the grade has. In shift mode, where a reset reaches the flops through the
   test-mode mux, the setup arc of ``rst_acq_n`` falls from up to 4.40 ns to up to 1.93 ns at slow,

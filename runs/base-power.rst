@@ -717,12 +717,16 @@ layers) with ``check-xor-bad`` differing on 5 of 10 layers, both antenna decks (
 ``make handoff-b`` ("ports and 159 LEF pins as in build/handoff", "spares used by change: flag 42
 stall 29", "views consistent") with ``handoff-b-check-bad`` failing on the moved flop's XOR.
 
+Release runs
+------------
+
+From commit 239fdb7, whose clean ``make signoff`` gave SIGNOFF PASS on all four levels with every
+project check, ``signoff run --release -j 14`` passed on ``rast`` (30 passed), ``rast_b`` (31),
+``rast_125`` (30) and ``rast_125_b`` (31), one at a time, each with ``record`` 21 of 21
+(``runs/signoff-close.rst``, seventh run). Release 1.4 is commit 239fdb7.
+
 Not run
 -------
 
-- ``signoff run --release`` on the four levels. The clean ``make signoff`` of commit 239fdb7 gave
-  SIGNOFF PASS on all four levels with every project check (``runs/signoff-close.rst``, seventh
-  run); the release run of ``rast`` from it passed (30 passed), and those of the other three levels are
-  still to run.
 - No other reset net was tried for revision B's flag register, and no layout with the spare flops
   placed by anything but their distance.

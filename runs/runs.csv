@@ -62,4 +62,7 @@ seventh closing run (clean make signoff of 239fdb7): rast,2.204,0.000,0.073,0,0,
 seventh closing run (clean make signoff of 239fdb7): rast_b,2.206,0.000,0.072,0,0,908494
 seventh closing run (clean make signoff of 239fdb7): rast_125,0.571,0.000,0.063,0,0,938137
 seventh closing run (clean make signoff of 239fdb7): rast_125_b,0.571,0.000,0.063,0,0,938137
-release 1.4 candidate (239fdb7): signoff run --release on rast,2.204,0.000,0.073,0,0,908494
+release 1.4 (239fdb7): signoff run --release on rast,2.204,0.000,0.073,0,0,908494
+release 1.4 (239fdb7): signoff run --release on rast_b,2.206,0.000,0.072,0,0,908494
+release 1.4 (239fdb7): signoff run --release on rast_125,0.571,0.000,0.063,0,0,938137
+release 1.4 (239fdb7): signoff run --release on rast_125_b,0.571,0.000,0.063,0,0,938137

@@ -401,6 +401,16 @@ working build where they were signed off; grade ``1ea2da6a46bb...`` and ``rast_1
 ``d344eeaf8bd6...``, byte for byte release 1.3's.
 
 ``signoff run signoff/rast.toml --release -j 14`` from the same clone and build then gave
-``SIGNOFF PASS rast: 30 passed`` in 12 minutes, with ``record`` 21 of 21. The release runs of
-``rast_b``, ``rast_125`` and ``rast_125_b`` from this commit have not been run yet, so release 1.3
-stays the release.
+``SIGNOFF PASS rast: 30 passed`` in 12 minutes, with ``record`` 21 of 21. In the next session,
+from the same clone and build, ``signoff run --release -j 14`` ran on ``signoff/rast_b.toml``, then
+``signoff/rast_125.toml`` and ``signoff/rast_125_b.toml``, one at a time, and each passed with
+``record`` 21 of 21::
+
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults          (12 min)
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults                (19 min)
+    SIGNOFF PASS rast_125: 30 passed; not applicable: frozen, rebuilt, levels, faults      (14 min)
+    SIGNOFF PASS rast_125_b: 31 passed; not applicable: rebuilt, levels, faults            (18 min)
+
+Their figures equal those of the clean ``make signoff``: setup +2.204 / +2.206 / +0.571 /
++0.571 ns, hold +0.073 / +0.072 / +0.063 / +0.063 ns, and ``power_mw`` 38.558 / 38.572 / 52.570 /
+52.588 mW, in the order above. Release 1.4 is commit 239fdb7.

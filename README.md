@@ -18,33 +18,28 @@ The picture is drawn from the routed GDS of the base of release 1.4, the layout 
 
 ## Status
 
-**Release 1.4, in progress: the base laid out again for power.** The base, `rast`, has the same
-RTL, outline and pins, and takes 38.56 mW on the workload run at the typical corner against release
-1.3's 41.74 mW (7.6% less; estimates from zero-delay activity). The settings are in
+**Release 1.4 is commit 239fdb7: the base laid out again for power.** The base, `rast`, has the
+same RTL, outline and pins, and takes 38.56 mW on the workload run at the typical corner against
+release 1.3's 41.74 mW (7.6% less; estimates from zero-delay activity). The settings are in
 `flow/base.mk`: reset trees, a spare flop only where none stands within 200 um, and a clock tree of
-inverters aimed at 0.25 ns of slew (`runs/base-power.rst`). `signoff run` gave SIGNOFF PASS on
-`rast` (29 passed) and on revision B made again on it, `rast_b` (30 passed), and every project
-check passed on both. The grade's two levels keep release 1.3's routed DEFs byte for byte. What the
-chip sees change is in `doc/integration.rst`, section The base of release 1.4. A clean
-`make signoff` of commit 239fdb7 gave SIGNOFF PASS on all four levels with every project check in
-2 h 31 min (`runs/signoff-close.rst`, seventh run). From that commit `signoff run --release` passed on
-`rast` (30 passed); the release runs of `rast_b`, `rast_125` and `rast_125_b` are still to run, so
-release 1.3 stays the release until then.
-
-The last whole sign-off (`runs/signoff-close.rst`, sixth run) ran `make signoff` in a clean clone
-of commit 629423f with an empty `build/` and gave **SIGNOFF PASS** on all four levels, `rast`,
-`rast_b`, `rast_125` and `rast_125_b`, and every project check passed on each: floorplan, scan,
-reset X, both antenna decks on the GDS, the XOR of each revision B against its base (with the bad
-input failing), and the pin comparisons. The base's and the grade's routed DEFs are byte for byte
-those of release 1.2.
-
-**Release 1.3 is commit 629423f.** It adds `rast_125_b`, revision B made on the grade's routed
-layout from the grade's own spares (`runs/eco-125-b.rst`), and carries the base, revision B and the
-grade of release 1.2 unchanged. From it, `signoff run --release` passed on
-`signoff/rast_125_b.toml`, then `signoff/rast.toml`, `signoff/rast_b.toml` and
-`signoff/rast_125.toml` (`runs/signoff-close.rst`, section Release 1.3). The chip takes the
-views of each level from `make handoff`, `make handoff-b`, `make handoff-125` and
+inverters aimed at 0.25 ns of slew (`runs/base-power.rst`). Revision B, `rast_b`, is made again on
+it through its two ECO scripts. The grade's two levels keep release 1.3's routed DEFs byte for byte.
+What the chip sees change is in `doc/integration.rst`, section The base of release 1.4, and the
+chip takes the views of each level from `make handoff`, `make handoff-b`, `make handoff-125` and
 `make handoff-125-b`.
+
+The last whole sign-off (`runs/signoff-close.rst`, seventh run) ran `make signoff` in a clean clone
+of commit 239fdb7 with an empty `build/` and gave **SIGNOFF PASS** on all four levels, `rast`,
+`rast_b`, `rast_125` and `rast_125_b`, in 2 h 31 min, and every project check passed on each:
+floorplan, scan, reset X, both antenna decks on the GDS, the XOR of each revision B against its base
+(with the bad input failing), and the pin comparisons. From that commit `signoff run --release`
+passed on `signoff/rast.toml` (30 passed), `signoff/rast_b.toml` (31), `signoff/rast_125.toml`
+(30) and `signoff/rast_125_b.toml` (31), each with `record` 21 of 21.
+
+Release 1.3 (commit 629423f) added `rast_125_b`, revision B made on the grade's routed layout
+from the grade's own spares (`runs/eco-125-b.rst`), and carried the base, revision B and the grade
+of release 1.2 unchanged. Its clean `make signoff` (sixth run) and its four `signoff run --release`
+runs passed (`runs/signoff-close.rst`, section Release 1.3).
 
 Release 1.2 (commit 48aaecd) added the 125 MHz grade, `rast_125`, with the base and revision B of
 release 1.1.
