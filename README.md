@@ -121,7 +121,8 @@ Open items and limits of what was checked:
   commit 18514bf with an empty home folder, with `rast_125_b`'s bench and both revision B levels'
   early sign-off added and no check dropped, within the aim of 20. About its first ten minutes ran
   beside the end of another sign-off run. On a fresh clone of commit f4224ce, with nothing else
-  running, it took 13 minutes (782 s) and ended `ci: 20 passed, 0 failed`. It took 24 to 27
+  running, it took 13 minutes (782 s) and ended `ci: 20 passed, 0 failed`. On a fresh clone of commit
+  d0abd7d (release 1.4's records) it took 14 minutes (858 s) and ended the same way. It took 24 to 27
   minutes when the checks ran one after another.
 
 RTL freeze: commit 7cf8015. The RTL has changed once since, for the synchronizer and reset-mux
