@@ -45,7 +45,6 @@ module rast_readout (
   logic   drain_begin;
   logic   in_flight_empty;
   logic   request_pending;
-  logic   fifo_holding;
 
   assign running         = (state == STATE_RUN);
   assign drain_begin     = running & !display_running;
@@ -145,7 +144,7 @@ module rast_readout (
       fifo_flushed  <= 1'b0;
     end else begin
       sweep_aborted <= drain_begin & sweep_active;
-      fifo_flushed  <= drain_begin & (!in_flight_empty | granted | fifo_holding);
+      fifo_flushed  <= drain_begin & (!in_flight_empty | granted | (fifo_used != 5'd0));
       if (drain_begin) begin
         sweep_active  <= 1'b0;
         sweep_issuing <= 1'b0;
@@ -257,15 +256,6 @@ module rast_readout (
   assign fifo_write       = hub_valid & running;
   assign fifo_write_reply = hub_reply;
   assign fifo_write_last  = hub_last;
-
-  // FLUSH STATUS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_holding <= 1'b0;
-    end else begin
-      fifo_holding <= (fifo_used != 5'd0);
-    end
-  end
 
   // CHECKS
   always_ff @(posedge clk) begin

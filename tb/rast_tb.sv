@@ -1704,6 +1704,11 @@ module rast_tb;
     for (int trial = 0; trial < 18; trial++)
       disp_race_trial(trial % 6 - 1, 0.025 + real'(trial / 6) * 0.34);
 
+    // REG_READ taken 0 to 15 clk_acq edges before the fall, which lies 0.1, 0.5 or 0.9 clk_acq periods
+    // after an edge
+    for (int trial = 0; trial < 48; trial++)
+      disp_read_trial(trial % 16, 0.1 + real'(trial / 16) * 0.4);
+
     disp_release_trials();
   endtask
 
@@ -1806,6 +1811,41 @@ module rast_tb;
 
     queue_read(ADDR_STATUS);
     wait_idle();
+  endtask
+
+  // A lone REG_READ is taken at clk_acq edge t0, with out_ready high, and rst_disp_n falls between
+  // edges t0 + `edges` and t0 + `edges` + 1. Its reply leaves, or the reset discards it and sets
+  // FIFO_FLUSHED.
+  task automatic disp_read_trial(int edges, real offset);
+    longint taken;
+    int lost;
+
+    ready_mode = READY_HIGH;
+    wait_idle();
+    wait_acq(20);
+    taken = beats_taken;
+    lost = replies_lost;
+    queue_read(ADDR_RATIO);
+    do begin
+      @(posedge clk_acq);
+      #(0.1);
+    end while (beats_taken == taken);
+    repeat (edges) @(posedge clk_acq);
+    #(acq_period * offset);
+    disp_reset_assert();
+    #(RESET_MIN_NS);
+    disp_reset_release();
+    wait_idle();
+
+    // a beat that left just before the fall may also set FIFO_FLUSHED
+    model.flushed_state = STICKY_UNKNOWN;
+    queue_read(ADDR_STATUS);
+    wait_idle();
+    lost = replies_lost - lost;
+    $display("disp_reset read trial: REG_READ %2d edges before the fall (fall %4.2f ns after an edge): %s, STATUS %08h",
+             edges, offset * acq_period, (lost > 0) ? "reply discarded" : "reply sent", status_seen);
+    if (lost > 0 && !status_seen[2])
+      fail($sformatf("REG_READ taken %0d edges before rst_disp_n fell: its reply was discarded with FIFO_FLUSHED clear", edges));
   endtask
 
   // BOTH RESETS
