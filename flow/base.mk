@@ -9,6 +9,11 @@
 # 3.20 ns.
 FLOW_RESET_TREE := 1
 
+# The chip's slot fixes the box of the L at 2,750.40 um, the outline of the abstract that the chip holds since release
+# 1.3, and the pins follow from it. Left to the utilization, the side follows the cell area, and the netlist of the
+# mended flush status gave 2,749.44 um, which moves the outline and every pin.
+FLOW_DIE_SIDE := 2750.40
+
 # Every spare flop hangs on a clock leaf that runs on every cycle, and release 1.3's 309 took 1.35 mW of the 41.74 mW
 # on the workload, with their share of the tree on top. A group now gets a flop only where no spare flop on the same
 # clock stands within 200 um, which leaves 78 of them (6 of them in the readout hub) and every group's gates as

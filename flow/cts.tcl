@@ -79,9 +79,10 @@ clock_tree_synthesis -sink_clustering_size $::env(FLOW_CTS_CLUSTER) \
   -sink_clustering_max_diameter $::env(FLOW_CTS_DIAMETER) -max_skew $::env(FLOW_CTS_MAX_SKEW) {*}$tree_cells
 
 # TAPS FOR THE SRAM CLOCKS
-# Nets reached from clk_acq through buffers and inverters alone, so ahead of every clock gate, with the arrival of the
-# rising edge at their driver and its place. Only nets with an even count of inversions are taps. The port's own net
-# is left out, since it lies at the far corner.
+# Nets reached from clk_acq through buffers and inverters alone, so ahead of every clock gate, with the inversion
+# count's parity, the arrival at their driver of the edge that the rising clock edge makes there, and the driver's
+# place. A tap with an even count of inversions takes a buffer to an SRAM, one with an odd count an inverter. The
+# port's own net is left out, since it lies at the far corner.
 proc tree_taps {net {inverted 0}} {
   set taps {}
   set driver ""
@@ -90,10 +91,10 @@ proc tree_taps {net {inverted 0}} {
       set driver $iterm
     }
   }
-  if {$driver ne "" && !$inverted} {
+  if {$driver ne ""} {
     set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    set taps [list [list $net $arrival {*}[[$driver getInst] getLocation]]]
+    set arrival [get_property [get_pins $name] [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+    set taps [list [list $net $inverted $arrival {*}[[$driver getInst] getLocation]]]
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -115,6 +116,17 @@ proc tree_taps {net {inverted 0}} {
     }
   }
   return $taps
+}
+
+# Sinks on a net, which the sign-off fanout limit of the cell library holds to eight
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 # Mean late arrival at the registers that drive the SRAM's data inputs. They sit behind the bank's write clock gate,
@@ -151,56 +163,123 @@ proc sram_arrival {sram} {
 }
 
 # HANGING THE SRAMS
-# Each SRAM gets a buffer of its own beside its clock pin. Taps within reach are ranked by their arrival with a rough
-# buffer and wire delay, and the timer then tries the best few in turn, at four buffer sizes, and keeps the one whose
-# lead comes nearest.
+# Each SRAM gets a driver of its own beside its clock pin: a buffer on a tap with an even count of inversions, an
+# inverter on one with an odd count. Taps within reach whose net has a sink to spare under the fanout limit are ranked
+# by their arrival with a rough driver and wire delay, and the timer then tries the best few in turn, at four driver
+# sizes, and keeps the one whose lead comes nearest. Where FLOW_CTS_MAX_SLEW aims the tree at a slew, trials that keep
+# the tap's own slew within it come first, and another is kept only where none of them comes within the tolerance: the
+# driver's wire slows every register below its tap. On the base, a weak tap upstream of bank 0's write clock gate put
+# the bank's write registers 0.6 ns later, and the SRAM clock, which follows them, behind the bank's read flops.
 set lead $::env(FLOW_SRAM_CLOCK_LEAD)
 set tolerance $::env(FLOW_SRAM_CLOCK_TOLERANCE)
 set reach $::env(FLOW_SRAM_TAP_REACH)
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-proc hang_sram {sram buffer} {
-  global block dbu lead tolerance reach
-  lassign [$buffer getLocation] buffer_x buffer_y
+set max_fanout 8
+set max_slew [string trim $::env(FLOW_CTS_MAX_SLEW)]
+set driver_sizes(0) {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set driver_sizes(1) {sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1}
+
+# The driver of the SRAM numbered index, and its pins. set_sram_driver gives it a cell and a tap, and makes it again in
+# its place when the cell changes between buffer and inverter, whose output pins differ.
+proc sram_driver {index} {
+  global block
+  return [$block findInst sram_clock_buffer_$index]
+}
+proc driver_input {driver} {
+  return [$driver findITerm A]
+}
+proc driver_output {driver} {
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+proc set_sram_driver {index size tap_net} {
+  global block driver_place
+  set driver [sram_driver $index]
+  set master [[ord::get_db] findMaster $size]
+  if {[[$driver getMaster] getName] ne $size} {
+    if {[string range [[$driver getMaster] getName] 0 10] eq [string range $size 0 10]} {
+      $driver swapMaster $master
+    } else {
+      odb::dbInst_destroy $driver
+      set driver [odb::dbInst_create $block $master sram_clock_buffer_$index]
+      $driver setLocation {*}$driver_place($index)
+      $driver setPlacementStatus PLACED
+      [$driver findITerm VDD] connect [$block findNet VDD]
+      [$driver findITerm VSS] connect [$block findNet VSS]
+      [driver_output $driver] connect [$block findNet sram_clock_$index]
+    }
+  }
+  set input [driver_input $driver]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $tap_net
+}
+
+proc sram_lead {sram} {
+  return [expr {[bank_arrival $sram] - [sram_arrival $sram]}]
+}
+
+# The slew at a tap's driver against the tree's aim; always within it where the tree has no aim
+proc tap_slew_ok {tap_net} {
+  global max_slew
+  if {$max_slew eq ""} {
+    return 1
+  }
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      return [expr {[get_property $pin slew_max] <= $max_slew}]
+    }
+  }
+  return 1
+}
+
+proc hang_sram {sram index} {
+  global block dbu lead tolerance reach max_fanout max_slew driver_sizes driver_place
+  lassign $driver_place($index) driver_x driver_y
   set target [expr {[bank_arrival $sram] - $lead}]
+  set current [[driver_input [sram_driver $index]] getNet]
   set ranked {}
   foreach tap [tree_taps [[$block findBTerm clk_acq] getNet]] {
-    lassign $tap tap_net arrival x y
-    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-    if {$distance <= $reach} {
-      lappend ranked [list [expr {abs($arrival + 0.15 + 0.0004 * $distance - $target)}] $tap_net]
+    lassign $tap tap_net inverted arrival x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    set loads [expr {[net_loads $tap_net] - ($tap_net eq $current ? 1 : 0)}]
+    if {$distance <= $reach && $loads < $max_fanout} {
+      lappend ranked [list [expr {abs($arrival + 0.15 + 0.0004 * $distance - $target)}] $tap_net $inverted]
     }
   }
   if {[llength $ranked] == 0} {
-    puts "FLOW-ERROR: no clock tap within $reach um of [$sram getName]"
+    puts "FLOW-ERROR: no clock tap within $reach um of [$sram getName] with a sink to spare"
     exit 1
   }
-  set input [$buffer findITerm A]
-  set best {}
-  set best_error 1e9
+  set best(1) {}
+  set best_error(1) 1e9
+  set best(0) {}
+  set best_error(0) 1e9
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
-    foreach size {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect [lindex $candidate 1]
+    lassign $candidate estimate tap_net inverted
+    foreach size $driver_sizes($inverted) {
+      set_sram_driver $index $size $tap_net
       estimate_parasitics -placement
-      set error [expr {abs([bank_arrival $sram] - [sram_arrival $sram] - $lead)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best [list [lindex $candidate 1] $size]
+      set error [expr {abs([sram_lead $sram] - $lead)}]
+      set slew_ok [tap_slew_ok $tap_net]
+      if {$error < $best_error($slew_ok)} {
+        set best_error($slew_ok) $error
+        set best($slew_ok) [list $size $tap_net]
       }
     }
-    if {$best_error < $tolerance / 2} {
+    if {$best_error(1) < $tolerance / 2} {
       break
     }
   }
-  $input disconnect
-  $input connect [lindex $best 0]
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  set_sram_driver $index {*}[expr {$best_error(1) <= $tolerance || $best_error(1) <= $best_error(0) ? $best(1) : $best(0)}]
 }
 
-set clock_buffers {}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set index 0
 foreach sram $srams {
   set pin [[$sram findITerm A_CLK] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -209,7 +288,7 @@ foreach sram $srams {
   set below [expr {$pin_y - [$sram_box yMin] < [$sram_box yMax] - $pin_y}]
   set buffer_x [expr {$pin_x - [$buffer_master getWidth] / 2}]
   set buffer_y [expr {$below ? $pin_y - round(12 * $dbu) : $pin_y + round(8 * $dbu)}]
-  set index [llength $clock_buffers]
+  set driver_place($index) [list $buffer_x $buffer_y]
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
@@ -219,30 +298,33 @@ foreach sram $srams {
   [$sram findITerm A_CLK] connect $net
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
-  lappend clock_buffers $buffer
+  incr index
 }
 
 # An SRAM hung later can load a tap that an earlier one uses, so the search is repeated for any SRAM that has drifted
 foreach pass {1 2 3} {
-  foreach sram $srams buffer $clock_buffers {
-    if {[[$buffer findITerm A] getNet] eq "NULL" ||
-        abs([bank_arrival $sram] - [sram_arrival $sram] - $lead) > $tolerance / 2} {
-      hang_sram $sram $buffer
+  set index 0
+  foreach sram $srams {
+    if {[[driver_input [sram_driver $index]] getNet] eq "NULL" || abs([sram_lead $sram] - $lead) > $tolerance / 2} {
+      hang_sram $sram $index
     }
+    incr index
   }
 }
 
 estimate_parasitics -placement
-foreach sram $srams buffer $clock_buffers {
-  set sram_lead [expr {[bank_arrival $sram] - [sram_arrival $sram]}]
-  puts [format "FLOW: %s clock %.3f ns ahead of its bank registers, from %s" [$sram getName] $sram_lead \
-    [[[$buffer findITerm A] getNet] getName]]
-  if {abs($sram_lead - $lead) > $tolerance} {
+set index 0
+foreach sram $srams {
+  set driver [sram_driver $index]
+  puts [format "FLOW: %s clock %.3f ns ahead of its bank registers, from %s through %s" [$sram getName] \
+    [sram_lead $sram] [[[driver_input $driver] getNet] getName] [[$driver getMaster] getName]]
+  if {abs([sram_lead $sram] - $lead) > $tolerance} {
     puts "FLOW-ERROR: [$sram getName] clock lead is off by more than $tolerance ns"
     exit 1
   }
-  set_dont_touch [$buffer getName]
-  set_dont_touch [[[$buffer findITerm X] getNet] getName]
+  set_dont_touch [$driver getName]
+  set_dont_touch [[[driver_output $driver] getNet] getName]
+  incr index
 }
 
 # CONSTRAINTS BEHIND THE TREE

@@ -12,6 +12,11 @@ FLOW_SRAM_CLOCK_LEAD := 1.05
 FLOW_SRAM_CLOCK_TOLERANCE := 0.15
 FLOW_SRAM_TAP_REACH := 2000
 
+# The chip's slot fixes the box of the L at 2,750.40 um, the outline of the abstract that the chip holds since release
+# 1.3, and the pins follow from it. Left to the utilization, the side follows the cell area, and the netlist of the
+# mended flush status gave 2,749.44 um, which moves the outline and every pin.
+FLOW_DIE_SIDE := 2750.40
+
 # The coalescers' and banks' logic had +0.34 and +0.40 ns there, against an aim of 0.4 ns (5% of the period) at
 # sign-off. The repair aims at 0.5 ns, since setup reads better once the wires are extracted than at global route.
 FLOW_SETUP_MARGIN := 0.5
