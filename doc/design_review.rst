@@ -37,7 +37,8 @@ covering test or run has not passed yet.
      - Flag set when a swept word holds 255 in any lane, at the readout hub. Dense spare cluster of
        at least 70 gate equivalents beside the hub. The reserved status bit is a tie cell.
      - Hub cluster of 72 gate equivalents and 6 flops placed, checked by
-       ``scripts/check_floorplan.tcl``. The B-stepping bench run is not built yet (open).
+       ``scripts/check_floorplan.tcl``. Revision B's bench run ``stepping_b`` (``make bench-b``)
+       checks the flag in its parts Lanes and banks, Read meets set and Resets. Passes.
    * - R4
      - ``rst_acq_n`` alone zeroed only the write pointer, so the display side sent stale words
        with stale ``out_last`` and ``out_reply``.
@@ -99,8 +100,9 @@ covering test or run has not passed yet.
        blocks records for the whole sweep.
      - medium
      - Defined as the time from a read-and-clear's issue to its SRAM write.
-     - Not built yet: a B-stepping bench run that holds ``out_ready`` low mid-sweep and checks
-       that records resume.
+     - Revision B's bench run ``stepping_b`` (``make bench-b``), part Hold term: ``out_ready``
+       falls mid-sweep, ``rec_ready`` must rise within 40 cycles and records must then stream for
+       400 cycles. Passes.
 
 The protocol models found three faults in the first-cut coalescer rules before the RTL was written.
 A merged word never returned its credit, and a merge in the cycle of its entry's read issue, or of

@@ -107,10 +107,11 @@ Ports
      -
      - Scan chain outputs. Low until the chains are stitched in the layout.
 
-A transfer takes place on a rising clock edge where valid and ready are both high. Neither port
-takes a transfer while the logic behind it is in reset: ``rec_ready`` is low while the acquisition
-domain is in reset or clearing the raster, and ``out_valid`` is low while the display domain is in
-reset.
+A transfer takes place on a rising clock edge where valid and ready are both high. ``rec_valid`` may
+fall again before its beat is taken. An offered ``out_`` beat stays unchanged until it is taken,
+unless ``rst_disp_n`` removes it. Neither port takes a transfer while the logic behind it is in
+reset: ``rec_ready`` is low while the acquisition domain is in reset or clearing the raster, and
+``out_valid`` is low while the display domain is in reset.
 
 Record stream
 -------------
@@ -172,9 +173,12 @@ the column's state, except ``RECORD_START``.
 
 A ``SWEEP_START`` also waits until every column closed before it has reached the raster, so that
 the sweep sees all of them. ``rec_ready`` is low while it waits. ``REG_READ`` and ``SWEEP_START`` need the readout path. While the display domain is in reset, or
-its FIFO is being flushed, such a header is held at the input: it is taken, ``rec_ready`` falls
-behind it, and it acts once the readout path is running again. ``REG_WRITE`` and ``RECORD_START``
-always act at once.
+its FIFO is being flushed, such a header is held at the input: it is taken, up to two more beats are
+taken behind it and wait behind it in order, ``rec_ready`` then stays low, and the header acts once
+the readout path is running again. A ``REG_READ`` also waits at the input, with ``rec_ready`` low
+behind it, while the readout FIFO has no free slot for its reply, so a display link that stops
+taking beats stops the record stream at the next ``REG_READ``. ``REG_WRITE`` and ``RECORD_START``
+act at once unless they wait behind such a header.
 
 Registers
 ---------
@@ -229,7 +233,10 @@ Addresses not listed read as zero. Writes to read-only or unlisted addresses are
      - Base: reserved, reads zero. Revision B: a swept word held 255 in some lane. Sticky, cleared
        by a read of ``STATUS`` (see Revision B).
 
-A sticky bit that is set in the same cycle as the read that clears it reads as set and stays set.
+A ``SWEEP_ABORTED`` or ``FIFO_FLUSHED`` that is set in the same cycle as the read that clears it
+reads as set and stays set (for ``SATURATED`` see Revision B). A read of ``STATUS`` clears the
+sticky bits when it acts, also when a display reset then discards its reply (``FIFO_FLUSHED``
+reports that loss).
 
 Readout stream
 --------------
@@ -253,9 +260,10 @@ words of a sweep that was running when it was requested.
 End marker
 ~~~~~~~~~~
 
-An end marker has ``out_reply`` = 1, ``out_last`` = 1 and ``out_data`` = 0. It is sent only when
-``rst_acq_n`` cuts a sweep after at least one of its words has left the block (see Resets). A frame
-is therefore always closed by ``out_last``.
+An end marker has ``out_reply`` = 1, ``out_last`` = 1 and ``out_data`` = 0. It follows a sweep that
+``rst_acq_n`` cuts whenever the link receives at least one word of that sweep and not its last, a
+word still offered at the cut counting once it is taken (see Resets). A frame is therefore always
+closed by ``out_last``.
 
 Ordering where requests meet
 ----------------------------
@@ -273,7 +281,9 @@ Ordering where requests meet
        before the ``SWEEP_START`` was accepted, with no record beat accepted during the sweep, are
        all in this sweep.
    * - ``SWEEP_START`` during a sweep
-     - Ignored. ``SWEEP_ACTIVE`` tells firmware when the sweep has ended.
+     - Ignored if a sweep is running when the ``SWEEP_START`` acts, after its wait for the raster.
+       A sweep has ended, for this and for ``SWEEP_ACTIVE``, once its last word has entered the
+       readout FIFO, while up to 16 of its words may still wait to leave.
    * - ``REG_WRITE`` of ``RATIO`` in the middle of a record
      - The running record keeps its N. The new value applies from the next ``RECORD_START``.
    * - A header beat between two sample beats of one column
@@ -285,7 +295,7 @@ Ordering where requests meet
    * - The column number passes 511
      - It wraps to column 0, and a span joins across the wrap like any other.
    * - ``REG_READ`` of ``STATUS`` while a sticky bit is being set
-     - The reply shows the bit set, and the bit stays set.
+     - See Registers.
    * - Two ``REG_READ`` headers in a row
      - Two replies, in order.
 
@@ -384,8 +394,8 @@ minimum length.
 - The acquisition domain resets at once: ``rec_ready`` falls, registers return to their reset
   values and any sweep stops. Words and replies in the FIFO are discarded.
 - The display domain stops taking words from the FIFO. A beat already offered on ``out_`` stays
-  offered until ``out_ready`` takes it. If a sweep had sent at least one word and not its last,
-  an end marker follows.
+  offered until ``out_ready`` takes it. If the link receives at least one word of the cut sweep and
+  not its last, this offered beat included, an end marker follows.
 - After the release the block writes zero to every raster counter (1,024 ``clk_acq`` cycles per
   bank, all banks at once), and ``rec_ready`` rises when that is done.
 
@@ -395,15 +405,20 @@ minimum length.
 - The acquisition domain sees the reset through a synchronizer, as a request. A running sweep stops
   issuing reads, the reads already issued finish their writes, and their words are dropped. Then the
   FIFO is flushed. ``SWEEP_ABORTED`` is set if a sweep was running, ``FIFO_FLUSHED`` if any word or
-  reply was discarded.
+  reply was discarded. ``FIFO_FLUSHED`` can also be set with nothing discarded when the link took the
+  last beat less than two ``clk_acq`` periods before ``rst_disp_n`` fell, since the acquisition
+  domain judges the FIFO by a release pointer that crosses back through three stages, and the reset
+  clears it.
 - Records keep streaming. Words that the stopped sweep did not reach keep their counts and are sent
   by the next sweep.
 - ``REG_READ`` and ``SWEEP_START`` are held at the input until the FIFO runs again. The acquisition
   domain sees the reset three ``clk_acq`` edges after it falls, so a ``REG_READ`` taken in that
   window may act at once. Its reply is then discarded with the FIFO, and ``FIFO_FLUSHED`` is set.
-  A ``SWEEP_START`` taken in that window is still held, while one taken before the fall starts a
-  sweep that the flush stops before it sends a word, with ``SWEEP_ABORTED`` set and the words it had
-  cleared lost, which sets ``FIFO_FLUSHED``.
+  A ``SWEEP_START`` that has not acted when the acquisition domain sees the reset is held, whether
+  it was taken in that window or taken before the fall and still waits behind earlier beats, such as
+  a ``REG_READ`` that waits for its reply slot, or for hits to reach the raster. One that has acted
+  starts a sweep that the flush stops, with ``SWEEP_ABORTED`` set and the words it had cleared and
+  not sent lost, which sets ``FIFO_FLUSHED``.
 
 Both together act as ``rst_acq_n`` alone, with the display side reset as well, so no end marker is
 sent.

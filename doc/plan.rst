@@ -137,8 +137,9 @@ cycles. While the banks' credits last, a column takes these cycles at the record
 At N = 16 and 20 the front end would pass a column of more than eight groups every 3 or 3.5 cycles,
 which brings up to two words to a bank faster than the bank retires them, so a burst of them ends
 up waiting for credits (see Flow control). From N = 24 on a bank gets at most two words in four
-cycles and the credits last for any length of record. The ``tall_spans`` run checks the figures at
-N = 24 and N = 32. The others come from scratch runs of the same record (``runs/bench-ratios.rst``).
+cycles, and at ``COALESCER_DEPTH`` 7 the credits last for any length of record. The ``tall_spans``
+run checks the figures at N = 24 and N = 32. The others come from scratch runs of the same record
+(``runs/bench-ratios.rst``).
 
 Coalescer and bank
 ~~~~~~~~~~~~~~~~~~
