@@ -538,7 +538,7 @@ rule. The first placement measured 87.6 um at worst (``runs/place-first.rst``). 
 least 70 gate equivalents and six flops stands beside the readout hub for the saturation flag of the
 B stepping. Spares come to 4.8% of the standard-cell area, inside the 53%. Since release 1.4 the
 base gives a group a flop only where no spare flop stands within 200 um, since each unused spare
-flop is clocked on every cycle: 78 flops remain, spares come to 3.1%, and the 125 MHz grade keeps a
+flop is clocked on every cycle: 79 flops remain, spares come to 3.1%, and the 125 MHz grade keeps a
 flop in every group (``runs/base-power.rst``).
 
 We read the spare rule as two parts. Spare gates and ties make the groups, and every standard cell
@@ -557,25 +557,25 @@ reaches):
      - Farthest ``clk_acq`` register
      - ``clk_disp`` spare flops
      - Farthest ``clk_disp`` register
-   * - Base, release 1.4
-     - 76
-     - 199.1 um
+   * - Base
+     - 77
+     - 198.2 um
      - 2
-     - 340.3 um
+     - 343.0 um
    * - 125 MHz grade
      - 307
-     - 86.8 um
+     - 85.3 um
      - 2
-     - 322.6 um
+     - 306.3 um
    * - Small-outline derivative
      - 61
-     - 233.4 um
+     - 220.5 um
      - 2
-     - 288.7 um
+     - 257.8 um
 
 The two ``clk_disp`` flops stand in the hub cluster for the saturation flag. Among cells other than
 registers, ties and the reset and scan-enable buffers reach registers of both clocks, and the
-farthest of them lies 674 um (base), 875 um (grade) and 962 um (derivative) from a ``clk_disp``
+farthest of them lies 954 um (base), 917 um (grade) and 1,032 um (derivative) from a ``clk_disp``
 spare flop. A change on ``clk_disp`` far from the hub would need a flop brought from the hub.
 
 Small-outline derivative
@@ -593,14 +593,14 @@ utilization follows from it.
      - Base
      - Derivative
    * - Bounding box
-     - 2,750.40 um, from the utilization
+     - 2,750.40 um, fixed (``flow/base.mk``)
      - 2,499.84 um, fixed
    * - L core
      - 5,553,975 um2
      - 4,580,290 um2
    * - Utilization at the floorplan, spares at 5.5%
-     - 53%
-     - 64.26%, held to 64.3% (63.8 to 65.8% placed)
+     - 52.98% (aim 53%)
+     - 64.24%, held to 64.3% (63.8 to 65.8% placed)
    * - West column channels
      - 181 um
      - 136 um

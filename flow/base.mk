@@ -16,7 +16,7 @@ FLOW_DIE_SIDE := 2750.40
 
 # Every spare flop hangs on a clock leaf that runs on every cycle, and release 1.3's 309 took 1.35 mW of the 41.74 mW
 # on the workload, with their share of the tree on top. A group now gets a flop only where no spare flop on the same
-# clock stands within 200 um, which leaves 78 of them (6 of them in the readout hub) and every group's gates as
+# clock stands within 200 um, which leaves 79 of them (6 of them in the readout hub) and every group's gates as
 # before. Spares stay above 2% of the cell area with a group within 100 um of every cell.
 FLOW_SPARE_FLOP_REACH := 200
 
