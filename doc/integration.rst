@@ -38,6 +38,36 @@ revision for all of them. Each copy needs its own connections:
 Firmware tells the revisions apart by ``REVISION``, which each copy answers on its own readout
 stream.
 
+Release 1.6
+-----------
+
+Release 1.6 mends the flush status and lays every level out again: the base, revision B, the
+125 MHz grade, its revision B, the small-outline derivative and its revision B
+(``runs/flush-status.rst``). What the chip sees change:
+
+- **Behaviour.** A display reset that discards a register reply written into the FIFO in the cycle
+  before the flush decision now sets ``FIFO_FLUSHED``. Earlier releases left it clear in that case,
+  so firmware that waits for a reply unless ``FIFO_FLUSHED`` reports it lost could hang. Nothing
+  else changes at the ports or in the registers.
+- **Abstracts.** Unchanged on all six levels: each level's outline and all 159 pins equal release
+  1.5's abstract of the same level on layer and place (``scripts/lef_pins.py`` against a build of
+  release 1.5), and so do the supply straps and their feed points.
+- **Timing models.** Every layout is new, and so are its views. Each view keeps the same 230 arcs,
+  and most of them move by more than 0.05 ns somewhere in their tables: 227 to 230 a view on the
+  base and revision B, 225 to 227 on the derivative and its revision B, and 59 to 146 on the grade
+  and its revision B, fewer at the faster corners. On the base at slow, ``clk_acq`` insertion is
+  0.506 to 1.568 ns against 0.659 to 1.580 ns, the ``clk_disp`` tree is 0.2 ns longer (0.479
+  against 0.283 ns), ``out_valid`` leaves 1.498 ns after the clock against 1.133 ns, and the hold of
+  ``rec_data[0]`` and ``scan_in[0]`` falls from 0.893 and 0.845 ns to 0.410 and 0.384 ns. The table
+  of section Hand-off views gives the figures. The chip must time each level with release 1.6's
+  views.
+- **Scan chains.** Chains 0 to 6 hold 1,243 or 1,244 flops in the base, 1,276 or 1,277 in the
+  grade and 1,241 or 1,242 in the derivative, and chain 7 holds 105 in each. Test patterns must be
+  made again from each level's new ``scan_chains.txt``.
+- **Masks.** Every level's front-end masks are new. Each revision B keeps the front-end masks of its
+  new base.
+- **Spares.** Each revision B uses 69 to 71 spares of its own layout (``doc/spares.rst``).
+
 The base of release 1.4
 -----------------------
 
@@ -437,84 +467,95 @@ map with used cells.
 
 The figures below come from ``make model-figures`` (``scripts/compare_models.py figures``), which
 reads them from the models that ``make handoff``, ``make handoff-b`` and ``make handoff-125`` write,
-the functional models unless the row names shift. It read the layouts of release 1.4: the base's
-routed DEF ``28ed636375a6...``, revision B's ``eb52b3934443...`` and the grade's ``1ea2da6a46bb...``.
-The column of releases 1.1 to 1.3 was read by the same script from a build of release 1.3's base,
-and equals the figures that this table gave for it before. A clock-to-output figure is the late
+the functional models unless the row names shift. It read the layouts of release 1.6. The column of
+releases 1.4 and 1.5 was read by the same script from a build of release 1.5 (the base's routed DEF
+``28ed636375a6...``), and that of releases 1.1 to 1.3 from a build of release 1.3's base. A clock-to-output figure is the late
 rising arc at an input transition of 0, interpolated to a load of 10 fF. Setup and hold figures are
 the rising constraint at a transition of 0 on both pins, and the latencies are the models' longest
 and shortest clock tree paths at a transition of 0. Each corner's view is written in a session of
-its own, so the fast figures are the fast corner's own: at fast, ``rec_ready`` leaves 0.848 ns after
-the clock against 2.170 ns at slow. ``make model-figures-bad`` drops ``rec_ready``'s arcs from the
+its own, so the fast figures are the fast corner's own: at fast, ``rec_ready`` leaves 0.844 ns after
+the clock against 2.230 ns at slow. ``make model-figures-bad`` drops ``rec_ready``'s arcs from the
 base's slow functional view, and the script then fails.
 
 .. list-table:: Timing model figures, slow / typical / fast (ns)
    :header-rows: 1
 
    * - Figure
-     - Base, release 1.4
+     - Base, release 1.6
+     - Base, releases 1.4 and 1.5
      - Base, releases 1.1 to 1.3
-     - Revision B, release 1.4
-     - 125 MHz grade
+     - Revision B, release 1.6
+     - 125 MHz grade, release 1.6
    * - ``rec_ready`` clock to output, rise
+     - 2.230 / 1.340 / 0.844
      - 2.170 / 1.321 / 0.848
      - 2.181 / 1.340 / 0.874
-     - 2.173 / 1.323 / 0.849
-     - 2.421 / 1.492 / 0.973
+     - 2.230 / 1.341 / 0.844
+     - 2.449 / 1.520 / 1.002
    * - ``out_valid`` clock to output, rise
+     - 1.498 / 0.909 / 0.583
      - 1.133 / 0.699 / 0.458
      - 1.118 / 0.684 / 0.442
-     - 1.133 / 0.699 / 0.458
-     - 1.336 / 0.819 / 0.531
+     - 1.499 / 0.909 / 0.583
+     - 1.644 / 0.994 / 0.632
    * - ``scan_out[0]`` clock to output, rise
+     - 2.822 / 1.699 / 1.066
      - 2.677 / 1.574 / 0.973
      - 2.587 / 1.586 / 1.028
-     - 2.682 / 1.577 / 0.975
-     - 2.754 / 1.655 / 1.047
+     - 2.823 / 1.699 / 1.066
+     - 2.748 / 1.696 / 1.109
    * - ``rec_valid`` setup
+     - 0.915 / 0.529 / 0.321
      - 1.075 / 0.687 / 0.427
      - 0.873 / 0.543 / 0.327
-     - 1.073 / 0.685 / 0.426
-     - 0.212 / 0.131 / 0.065
+     - 0.913 / 0.528 / 0.321
+     - 0.518 / 0.307 / 0.180
    * - ``rec_data[0]`` hold
+     - 0.410 / 0.294 / 0.220
      - 0.893 / 0.545 / 0.350
      - 1.080 / 0.673 / 0.442
-     - 0.896 / 0.547 / 0.351
-     - 1.179 / 0.736 / 0.485
+     - 0.412 / 0.295 / 0.221
+     - 1.217 / 0.774 / 0.519
    * - ``scan_in[0]`` hold
+     - 0.384 / 0.288 / 0.221
      - 0.845 / 0.547 / 0.374
      - 1.058 / 0.677 / 0.454
-     - 0.839 / 0.544 / 0.373
-     - 1.119 / 0.716 / 0.479
+     - 0.386 / 0.289 / 0.221
+     - 1.146 / 0.758 / 0.527
    * - ``clk_acq`` latency, max
+     - 1.568 / 0.939 / 0.594
      - 1.580 / 0.967 / 0.633
      - 1.758 / 1.084 / 0.707
-     - 1.583 / 0.969 / 0.634
-     - 1.887 / 1.162 / 0.751
+     - 1.569 / 0.939 / 0.594
+     - 1.962 / 1.212 / 0.794
    * - ``clk_acq`` latency, min
+     - 0.506 / 0.338 / 0.232
      - 0.659 / 0.401 / 0.267
      - 0.864 / 0.537 / 0.354
-     - 0.661 / 0.403 / 0.268
-     - 0.733 / 0.462 / 0.300
+     - 0.507 / 0.339 / 0.233
+     - 0.747 / 0.473 / 0.319
    * - ``clk_disp`` latency, max
+     - 0.479 / 0.296 / 0.201
      - 0.283 / 0.185 / 0.134
      - 0.282 / 0.180 / 0.125
-     - 0.283 / 0.185 / 0.134
-     - 0.409 / 0.259 / 0.177
+     - 0.480 / 0.296 / 0.201
+     - 0.428 / 0.270 / 0.182
    * - ``rst_acq_n`` setup to ``clk_acq``, functional
+     - 0.020 / -0.025 / -0.042
      - -0.561 / -0.328 / -0.197
      - -0.598 / -0.389 / -0.260
-     - -0.567 / -0.331 / -0.199
-     - -0.691 / -0.433 / -0.283
+     - 0.019 / -0.026 / -0.042
+     - -0.581 / -0.397 / -0.283
    * - ``rst_acq_n`` setup to ``clk_acq``, shift
+     - 1.495 / 0.933 / 0.612
      - 1.298 / 0.816 / 0.528
      - 3.774 / 2.295 / 1.454
-     - 1.330 / 0.837 / 0.541
-     - 1.195 / 0.735 / 0.473
+     - 1.526 / 0.953 / 0.624
+     - 1.279 / 0.770 / 0.486
 
 The spread of ``clk_acq`` latency comes from the SRAM clocks, which lead the bank registers on
-purpose, by 0.69 to 0.91 ns in the base of release 1.4 (0.69 to 0.85 ns in releases 1.1 to 1.3)
-and 1.01 to 1.16 ns in the grade at the slow corner. The shift-mode reset arc of the base of
-release 1.4 is about as short as the grade's, since both now have reset trees: the last ``clk_acq``
-reset pin is 1.14 ns after the test-mode mux in the base and 1.12 ns in the grade, where the buffer
-chains of releases 1.1 to 1.3 took up to 4.1 ns.
+purpose, by 0.66 to 0.85 ns in the base of release 1.6 (0.69 to 0.91 ns in releases 1.4 and 1.5,
+0.69 to 0.85 ns in releases 1.1 to 1.3) and 0.99 to 1.16 ns in the grade at the slow corner. Since
+release 1.4 the shift-mode reset arc of the base is about as short as the grade's, since both have
+reset trees: in release 1.4 the last ``clk_acq`` reset pin was 1.14 ns after the test-mode mux in the
+base and 1.12 ns in the grade, where the buffer chains of releases 1.1 to 1.3 took up to 4.1 ns.

@@ -76,3 +76,10 @@ release 1.5 (48d5528): make signoff with --release on rast_125,0.571,0.000,0.063
 release 1.5 (48d5528): make signoff with --release on rast_125_b,0.571,0.000,0.063,0,0,938137
 release 1.5 (48d5528): make signoff with --release on rast_s,2.328,0.000,0.064,0,0,893835
 release 1.5 (48d5528): make signoff with --release on rast_s_b,2.329,0.000,0.063,0,0,893835
+flush mend: base with the flow of release 1.5 (CTS stopped: bank 6 SRAM lead 0.620 ns),,,,,,
+flush mend: base with a tap reach of 2400 um (electrical fail: fanout 10 of 8 on the tree's first-level net),2.305,0.000,0.058,,,
+flush mend: base with taps of either polarity (outline 2749.44 um moved every pin),2.308,0.000,0.075,,,
+flush mend: base on the box fixed at 2750.40 um (SRAM read of bank 0 behind its read flops),1.436,0.000,0.059,,,
+flush mend: base with the tap slew rule (taken),2.183,0.000,0.076,,,
+flush mend: derivative with the tap slew rule (taken),2.120,0.000,0.035,,,
+flush mend: grade on the box fixed at 2750.40 um (taken),0.542,0.000,0.070,,,
