@@ -293,31 +293,31 @@ gigasample per second, eight samples a beat at 125 MHz. It drops into the same f
      - 10.0 ns
      - 8.0 ns
    * - Setup slack at slow, worst class
-     - +2.204 ns (SRAM read)
-     - +0.571 ns (SRAM read)
+     - +2.249 ns (SRAM read)
+     - +0.565 ns (SRAM read)
    * - ``clk_acq`` mean insertion, slow / fast
-     - 1.666 / 0.712 ns
-     - 1.985 / 0.843 ns
+     - 1.538 / 0.675 ns
+     - 1.987 / 0.869 ns
    * - ``clk_acq`` skew, slow
-     - 0.265 ns
-     - 0.292 ns
+     - 0.543 ns
+     - 0.313 ns
    * - Power, workload run, typical corner (estimate)
-     - 38.56 mW at 100 MHz
-     - 52.57 mW at 125 MHz
+     - 38.57 mW at 100 MHz
+     - 52.28 mW at 125 MHz
    * - Static drop, VDD / VSS
-     - 0.041% / 0.054%
-     - 0.056% / 0.052%
+     - 0.069% / 0.068%
+     - 0.060% / 0.075%
 
-The base column is the base of release 1.4 (``runs/base-power.rst``) and the grade's is its
-sign-off run on commit 080e1b4's layout (``runs/grade-125.rst``); skew is that of
-``make clock-report``. Power rests on zero-delay activity and is an estimate. Against release 1.3's base (41.74 mW) it
-rose with the clock by 26% for 25% more cycles a second, and the SRAMs take 28.5 mW of the grade's.
-The grade keeps release 1.3's layout, so it has none of the base's power recovery.
+Both columns are release 1.6's sign-off runs (``runs/signoff-close.rst``, ninth run); skew is that of
+``make clock-report``. Power rests on zero-delay activity and is an estimate. Against release 1.3's
+base (41.74 mW) the grade's rose with the clock by 25% for 25% more cycles a second. The grade keeps
+the layout settings of release 1.3 (``flow/grade_125.mk``), so it has none of the base's power
+recovery.
 
 What the chip must change to take the grade:
 
 - Clock ``clk_acq`` at 125 MHz, and deliver it to the pin earlier by the grade's insertion, which is
-  0.32 ns later than the base's at the slow corner.
+  0.45 ns later than the base's at the slow corner.
 - The acquisition controller keeps the same budgets in nanoseconds, 4.0 ns to drive ``rec_valid``,
   ``rec_header`` and ``rec_data`` and 4.5 ns to take ``rec_ready``, now out of a cycle of 8.0 ns.
 - Use the grade's views from ``make handoff-125`` (``build/handoff_125/``), whose functional SDC
@@ -343,9 +343,8 @@ base) and its GDS equals the grade's below Metal1 (``make GRADE=125 check-xor``)
   ports and LEF pins to the grade's views, wants a clean XOR and lists the spares used.
 - The timing models are written from the revision's own database, and the chip times the grade's
   revision B with them. ``make compare-models-125-b`` compared them arc by arc with the grade's:
-  the same 230 arcs, and the largest change is the display clock's minimum period and the
-  ``out_ready`` setup, up to 0.09 ns at slow (``runs/eco-125-b.rst``, section Timing views against
-  the grade's).
+  the same 230 arcs, and on the layouts of release 1.6 no arc moves by more than 0.09 ns at slow
+  (0.03 ns in the functional views).
 
 The grade's revision B cannot be made from the base's revision B masks, and the base's revision B
 cannot be made from the grade's, because their front ends differ.
@@ -367,13 +366,13 @@ made from its own spares by the same ECO scripts.
   positions follow the smaller box, so the chip routes to the derivative's own abstract.
 - **Supply.** TopMetal1 straps at the base's pitch, fed by the chip's TopMetal2 straps every 150
   um as on the base. The feed points are listed in ``signoff/rast_s_power.toml``.
-- **Timing views.** The same 230 arcs as the base's, of which 212 move by more than 0.05 ns at
+- **Timing views.** The same 230 arcs as the base's, of which 225 move by more than 0.05 ns at
   slow (``make compare-models-s`` lists every one). Most are the ``rec_data`` setup and hold windows
-  (122 arcs, up to 0.88 ns on ``rec_data[43]``) and the ``out_data`` clock to output (52 arcs), the
-  rest the scan, control and reset pins. ``clk_acq`` insertion is 0.15 ns shorter at slow.
-- **Power.** 38.26 mW on the workload at typical (estimate), against the base's 38.56 mW.
+  (122 arcs, up to 1.74 ns on ``rec_data[25]``) and the ``out_data`` clock to output (59 arcs), the
+  rest the scan, control and reset pins. ``clk_acq`` insertion is 0.36 to 0.62 ns longer at slow.
+- **Power.** 38.73 mW on the workload at typical (estimate), against the base's 38.57 mW.
 - **Scan chains.** 63 spare flops, so chains 0 to 6 hold 1,241 or 1,242 flops and chain 7 holds 105,
-  8,794 scan flops in all. Test patterns are made from ``build/flow_s/scan_chains.txt``.
+  8,793 scan flops in all. Test patterns are made from ``build/flow_s/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -383,32 +382,35 @@ made from its own spares by the same ECO scripts.
      - Base
      - Derivative
    * - ``rec_ready`` clock to output
-     - 2.170 ns
-     - 1.793 ns
+     - 2.230 ns
+     - 2.413 ns
    * - ``rec_valid`` setup
-     - 1.075 ns
-     - 1.156 ns
+     - 0.915 ns
+     - 1.171 ns
    * - ``rec_data[0]`` hold
-     - 0.893 ns
-     - 0.534 ns
+     - 0.410 ns
+     - 1.385 ns
    * - ``scan_out[0]`` clock to output
-     - 2.677 ns
-     - 2.684 ns
+     - 2.822 ns
+     - 2.991 ns
    * - ``clk_acq`` latency, min / max
-     - 0.659 / 1.580 ns
-     - 0.508 / 1.428 ns
+     - 0.506 / 1.568 ns
+     - 0.861 / 2.190 ns
    * - ``clk_acq`` skew (``make clock-report``)
-     - 0.265 ns
-     - 0.335 ns
+     - 0.543 ns
+     - 0.541 ns
    * - Setup slack, worst class
-     - +2.204 ns (SRAM read)
-     - +2.328 ns (SRAM read)
+     - +2.249 ns (SRAM read)
+     - +2.050 ns (bank logic)
+   * - Hold slack at fast
+     - +0.078 ns
+     - +0.013 ns (SRAM data inputs)
    * - Static drop, VDD / VSS
-     - 0.041% / 0.054%
-     - 0.039% / 0.037%
+     - 0.069% / 0.068%
+     - 0.051% / 0.055%
 
-The figures are those of ``make model-figures`` on the base's views and the derivative's, and of
-the sign-off runs in ``runs/small-outline.rst``. The views come from ``make handoff-s``
+The figures are those of ``make model-figures`` on the views of release 1.6, and of its sign-off
+runs (``runs/signoff-close.rst``, ninth run). The views come from ``make handoff-s``
 (``build/handoff_s/``) and ``make handoff-s-b`` (``build/handoff_s_b/``). Revision B of the
 derivative keeps the derivative's front-end masks, not the base's, and its abstract equals the
 derivative's (``make check-pins-s-b``).

@@ -296,7 +296,7 @@ index b88fb90..593f3f1 100644
 +
 +Sign-off on revision B (``signoff/rast_b.toml``, ``--only lock,design,bench,coverage,mutants,gatesim``)
 +passes the bench, the gate-level runs and the mutant check, which catches 27 of the 30 of the general draw (26 needed) and 17 of the 20
-+in control logic (14 needed), and coverage reaches 100% of 512 lines and 245 branches. Mutant 92 sticks bank 5's address compare in ``clear_blocked`` at 1, so a
++in control logic (14 needed), and coverage reaches 100% of 507 lines and 243 branches. Mutant 92 sticks bank 5's address compare in ``clear_blocked`` at 1, so a
 +read-and-clear waits one read slot behind any read in flight. Only the single words beside records
 +catch it (6 or 7 cycles low at bank 5, at every pair), because elsewhere the hold term keeps the
 +coalescers idle whenever a sweep reaches a bank. The survivors are those of the base (2, 3,

@@ -113,3 +113,94 @@ CTS log, the flow's timing report and ``signoff run --only slack,electrical``.
 
 The grade's tree has no slew aim, so the slew rule leaves it alone. On its new layout every SRAM
 hangs on a buffer, 0.99 to 1.16 ns ahead of its bank registers, within 1.05 +/- 0.15 ns.
+
+Revision B on the new layouts
+-----------------------------
+
+Both ECO scripts ran on each new routed layout, alone and together, with 0 cells added, removed,
+resized or moved, and their proofs against the patched RTL are EQUIVALENT (the bad input of the grade
+and the derivative NOT-EQUIVALENT). The spares used and the paths through the change (``make
+eco-paths`` on the sign-off parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares used
+     - Setup at slow through the change
+     - Hold at fast through the change
+   * - ``rast_b``
+     - 71; the stall rule's 29 in 16 groups, two inverters repeating its 737 um wire
+     - +3.296 ns (``u_readout.in_flight[4]``), ``rec_ready`` +4.089 ns
+     - +0.155 ns
+   * - ``rast_125_b``
+     - 69; the stall rule's 27 in 15 groups
+     - +1.309 ns (``rec_ready``)
+     - +0.142 ns
+   * - ``rast_s_b``
+     - 71; the stall rule's 29 in 17 groups, two inverters repeating its 846 um wire
+     - +2.601 ns (``u_ingest.aborted_sticky``), ``rec_ready`` +3.076 ns
+     - +0.140 ns
+
+Sign-off
+--------
+
+Each level's figures were recorded on the working build (``signoff run --record --only``, commit
+a874609), and ``make signoff`` with ``--release`` then passed on all six levels in a clean clone of
+commit 64da0a0 (``runs/signoff-close.rst``, ninth run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at slow
+     - Hold at fast
+     - ``power_mw`` (estimate)
+     - Release 1.5
+   * - ``rast``
+     - +2.249 ns
+     - +0.078 ns
+     - 38.573
+     - +2.204 / +0.073 / 38.558
+   * - ``rast_b``
+     - +2.250 ns
+     - +0.078 ns
+     - 38.587
+     - +2.206 / +0.072 / 38.572
+   * - ``rast_125``
+     - +0.565 ns
+     - +0.074 ns
+     - 52.277
+     - +0.571 / +0.063 / 52.570
+   * - ``rast_125_b``
+     - +0.565 ns
+     - +0.074 ns
+     - 52.298
+     - +0.571 / +0.063 / 52.588
+   * - ``rast_s``
+     - +2.051 ns
+     - +0.013 ns
+     - 38.735
+     - +2.328 / +0.064 / 38.259
+   * - ``rast_s_b``
+     - +2.050 ns
+     - +0.013 ns
+     - 38.751
+     - +2.329 / +0.063 / 38.275
+
+The derivative's worst hold is bank 4's SRAM data inputs at fast, where the SRAM clock leads the
+write registers by 0.21 ns and the SRAM's hold time is 0.39 ns; its worst setup class is now the
+bank logic (+2.050 ns), the SRAM read following at +2.152 ns. Every mutant survivor is the one named
+in ``tb/README.rst``, and the bench's coverage is 100% of 497 lines and 239 branches on the base (the
+register ``fifo_holding`` and its branch are gone). ``make bench-ratios`` passed 138 of 138 runs of
+both revisions at the six pairs of periods.
+
+Timing views against release 1.5
+--------------------------------
+
+Release 1.5 was built again from commit 355bb5f in a clone of its own; its six routed DEFs equalled
+release 1.5's recorded checksums. ``scripts/lef_pins.py`` found each new abstract equal to release
+1.5's of the same level, and ``scripts/compare_models.py OLD NEW over=0.05`` found the same 230 arcs
+in every view, 227 to 230 of them moved on the base and revision B, 59 to 146 on the grade and its
+revision B, and 225 to 227 on the derivative and its revision B. ``doc/integration.rst`` (sections
+Release 1.6 and Hand-off views) gives the figures that the chip sees change.

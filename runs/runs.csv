@@ -83,3 +83,15 @@ flush mend: base on the box fixed at 2750.40 um (SRAM read of bank 0 behind its 
 flush mend: base with the tap slew rule (taken),2.183,0.000,0.076,,,
 flush mend: derivative with the tap slew rule (taken),2.120,0.000,0.035,,,
 flush mend: grade on the box fixed at 2750.40 um (taken),0.542,0.000,0.070,,,
+release 1.6 recording (signoff run --record --only ...): rast,2.249,0.000,0.078,0,,904515
+release 1.6 recording (signoff run --record --only ...): rast_b,2.250,0.000,0.078,0,,904515
+release 1.6 recording (signoff run --record --only ...): rast_125,0.565,0.000,0.074,0,,929873
+release 1.6 recording (signoff run --record --only ...): rast_125_b,0.565,0.000,0.074,0,,929873
+release 1.6 recording (signoff run --record --only ...): rast_s,2.051,0.000,0.013,0,,910341
+release 1.6 recording (signoff run --record --only ...): rast_s_b,2.050,0.000,0.013,0,,910341
+release 1.6 (64da0a0): make signoff with --release on rast,2.249,0.000,0.078,0,0,904515
+release 1.6 (64da0a0): make signoff with --release on rast_b,2.250,0.000,0.078,0,0,904515
+release 1.6 (64da0a0): make signoff with --release on rast_125,0.565,0.000,0.074,0,0,929873
+release 1.6 (64da0a0): make signoff with --release on rast_125_b,0.565,0.000,0.074,0,0,929873
+release 1.6 (64da0a0): make signoff with --release on rast_s,2.051,0.000,0.013,0,0,910341
+release 1.6 (64da0a0): make signoff with --release on rast_s_b,2.050,0.000,0.013,0,0,910341

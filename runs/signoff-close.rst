@@ -446,3 +446,38 @@ The routed DEFs, SHA-256: base ``28ed636375a6...``, revision B ``eb52b3934443...
 ``7580df93f632...`` and its revision B ``c37872f01042...``, equal to the working build where they
 were signed off. An earlier start of the same run without ``--release`` was stopped during the
 base's sign-off to start this one. Release 1.5 is commit 48d5528.
+
+Ninth run: commit 64da0a0, six levels of release 1.6
+----------------------------------------------------
+
+Commit 64da0a0 carries the mended flush status (``runs/flush-status.rst``) and new layouts of all six
+levels. ``make signoff SIGNOFF_FLAGS="-j 12 --release" ANTENNA_THREADS=3`` ran in a fresh clone of it
+beside the working tree with an empty ``build/``, from 22:29 to 00:08 (5,930 s, 1 h 39 min), and ended
+with ``exit 0``::
+
+    SIGNOFF PASS rast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rast_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_125_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS rast_s: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rast_s_b: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed on each level against ``runs/signoff.csv`` (recorded on the same layouts in the
+working build, commit a874609), ``lock`` judged the locked bench and limits, and ``frozen`` passed on
+the three revision B levels. The figures, in the order above: setup at slow +2.249 / +2.250 / +0.565 /
++0.565 / +2.051 / +2.050 ns, hold +0.078 / +0.078 / +0.074 / +0.074 / +0.013 / +0.013 ns, and
+``power_mw`` 38.573 / 38.587 / 52.277 / 52.298 / 38.735 / 38.751 mW. The project's checks
+(``build/signoff-checks.log``) ended with ``signoff-checks: status 0``: the floorplan of the base,
+the grade and the derivative (the derivative's box bad input failing on ``FAIL box``), scan (chains
+of 1,243 and 1,244, 1,276 and 1,277, and 1,241 and 1,242 flops, 105 on ``clk_disp``) and reset X on
+every level, both antenna decks with 0 markers on all six GDS, the XOR of each revision B against its
+layout CLEAN below Metal1 (the bad inputs differing), and the four pin comparisons with their bad
+inputs failing.
+
+The routed DEFs, SHA-256: base ``bc91d540331c...``, revision B ``9095445ebb55...``, grade
+``1ed40348fdbf...``, ``rast_125_b`` ``5f69ea535489...``, derivative ``d42fc546d17d...`` and its
+revision B ``ad01b8a2217e...``, equal to the working build's.
+
+A first start of the same command in a clone outside the project's folder was stopped after the base
+had passed (29 checks), since ``lock`` could not be judged there; the run above started again from an
+empty ``build/``. Release 1.6 is commit 64da0a0.

@@ -17,21 +17,33 @@ derivative).
 
 ![Routed block](doc/layout.png)
 
-The picture is drawn from the routed GDS of the base of release 1.4, the layout of commit 4db171d (`make layout-image`). The 125 MHz grade's is `doc/layout_125.png` (`make GRADE=125 layout-image`), and the derivative's `doc/layout_s.png` (`make layout-image-s`).
+The picture is drawn from the routed GDS of the base of release 1.6, the layout of commit 64da0a0 (`make layout-image`). The 125 MHz grade's is `doc/layout_125.png` (`make GRADE=125 layout-image`), and the derivative's `doc/layout_s.png` (`make layout-image-s`).
 
 ## Status
 
-**Release 1.5 is commit 48d5528: the small-outline derivative and its revision B.** `rast_s` is the
-base's netlist on a square L of 2,499.84 um for the cost-reduced chip's slot of 2,500 um, with the
-base's pins on the same edges in the same order, its own floorplan (three upright pairs in the west
-column with 136 um channels, `flow/small.mk`) and the base's targets: every setup class +2.32 ns or
-more at slow, 38.26 mW on the workload (estimate), die area 6,249,200 um2 against 6,250,000
-(`runs/small-outline.rst`). `rast_s_b` is revision B made on it from its own spares. The four
-levels of release 1.4 keep their routed DEFs byte for byte. `make signoff SIGNOFF_FLAGS="-j 12
---release"` in a clean clone of commit 48d5528 with an empty `build/` gave **SIGNOFF PASS** with
-`--release` on all six levels, `rast`, `rast_b`, `rast_125`, `rast_125_b`, `rast_s` and `rast_s_b`,
-in 1 h 39 min, and every project check passed (`runs/signoff-close.rst`, eighth run). The chip takes
-the derivative's views from `make handoff-s` and `make handoff-s-b`.
+**Release 1.6 is commit 64da0a0: the flush status mended, every level laid out again.** A display
+reset that discards a register reply written into the FIFO in the cycle before the flush decision
+now sets `FIFO_FLUSHED`, which it left clear before, so firmware that waits for a reply unless
+`FIFO_FLUSHED` reports it lost no longer hangs (`runs/flush-status.rst`). The change is one term of
+`rtl/rast_readout.sv`, and the testbench's read trials fail on the old RTL and pass on the new on
+both revisions. All six levels are laid out again from the mended RTL: the base, the 125 MHz grade
+and the small-outline derivative by new runs of the flow, with the same outlines and pins as in
+release 1.5, and each revision B by the same two ECO scripts on its new base, with their proofs.
+The flow now fixes the box of the base and the grade at 2,750.40 um, and hangs the SRAM clocks on
+taps of either polarity within the fanout limit and the tree's slew aim. `make signoff
+SIGNOFF_FLAGS="-j 12 --release"` in a clean clone of commit 64da0a0 with an empty `build/` gave
+**SIGNOFF PASS** with `--release` on all six levels, `rast`, `rast_b`, `rast_125`, `rast_125_b`,
+`rast_s` and `rast_s_b`, in 1 h 39 min, and every project check passed (`runs/signoff-close.rst`,
+ninth run). The chip takes new views of every level from `make handoff`, `make handoff-b`, `make
+handoff-125`, `make handoff-125-b`, `make handoff-s` and `make handoff-s-b` (`doc/integration.rst`,
+section Release 1.6).
+
+Release 1.5 (commit 48d5528) added the small-outline derivative, `rast_s`, the base's netlist on a
+square L of 2,499.84 um for the cost-reduced chip's slot of 2,500 um, with the base's pins on the
+same edges in the same order and its own floorplan (three upright pairs in the west column with 136
+um channels, `flow/small.mk`), and `rast_s_b`, revision B made on it from its own spares
+(`runs/small-outline.rst`). Its clean `make signoff` with `--release` passed on all six levels in
+1 h 39 min (`runs/signoff-close.rst`, eighth run).
 
 Release 1.4 (commit 239fdb7) laid the base out again for power. The base, `rast`, has the
 same RTL, outline and pins, and takes 38.56 mW on the workload run at the typical corner against
@@ -70,48 +82,36 @@ at `clk_acq` 10.0 and 8.0 ns against `clk_disp` 11.111, 13.333 and 15.0 ns (`mak
 
 ## Targets and results
 
-The derivative's columns come from `signoff run signoff/rast_s.toml -j 10 --record` and `signoff
-run signoff/rast_s_b.toml -j 10 --record` on the layouts that commit 696c499 builds (DEFs
-`7580df93f632...` and `c37872f01042...`), with `make timing-classes-s`, `make clock-report-s`,
-`make eco-paths-s`, `make eco-nets-s`, `make spare-reach` and the checks of `runs/small-outline.rst`.
-The base and revision B columns come from the release 1.4 sign-off runs: `signoff run
-signoff/rast.toml -j 10 --record` on the layout of commit 4db171d and `signoff run
-signoff/rast_b.toml -j 12 --record` on that of commit 6c166a1 (`build/signoff/rast/report.json`,
-`build/signoff/rast_b/report.json`), with the project's own checks and reports where named
-(`runs/base-power.rst`). The clock-pair runs are RTL runs on commit 483e475 (base) and d6772dc
-(revision B). The grade's figures come from its sign-off run
-("its sign-off run": `signoff run signoff/rast_125.toml -j 8 --record` on the layout that commit
-080e1b4 builds, `build/signoff/rast_125/report.json`, whose setup, hold, power, area and cells equal the fifth closing
-run's on release 1.2) and from the project's checks and reports on that layout
-(`runs/grade-125.rst`). The `rast_125_b` column comes from its sign-off run on the layout that
-commit 1ba57f8 builds (`build/signoff/rast_125_b/report.json`), `make GRADE=125 eco-paths`,
-`make timing-classes` on both grade databases and its own checks (`runs/eco-125-b.rst`). The sixth
-closing run, on release 1.3, gave the same setup, hold, power, drop and area on the grade's two
-levels (`runs/signoff-close.rst`). The last column names the run for each other row.
+Every column comes from the whole sign-off runs of release 1.6: `make signoff SIGNOFF_FLAGS="-j 12
+--release"` in a clean clone of commit 64da0a0 (`runs/signoff-close.rst`, ninth run; each level's
+`build/signoff/LEVEL/report.json`), with the project's checks of that run and the reports named in the
+last column, made from its build. The routed DEFs, SHA-256: base `bc91d540331c...`, revision B
+`9095445ebb55...`, grade `1ed40348fdbf...`, `rast_125_b` `5f69ea535489...`, derivative
+`d42fc546d17d...`, `rast_s_b` `ad01b8a2217e...`.
 
 | Target | Specification | Base (`rast`) | Revision B (`rast_b`) | 125 MHz grade (`rast_125`) | Revision B on the grade (`rast_125_b`) | Small outline (`rast_s`) | Revision B on it (`rast_s_b`) | Run |
 |---|---|---|---|---|---|---|---|---|
-| Clock, `clk_acq` | 10.0 ns (grade 8.0 ns), setup uncertainty 0.3 ns | setup slack +2.204 ns at slow (1.08 V, 125 C), 5% OCV; +4.074 typical, +4.634 fast; every path class +2.20 ns or more (the SRAM read) | +2.206 ns at slow; paths through the change +2.848 ns or more (`rec_ready`) | +0.571 ns at slow (the SRAM read), +2.047 typical, +2.642 fast; every path class +0.57 ns or more | +0.571 ns at slow (the SRAM read), +2.046 typical, +2.643 fast; every path class +0.57 ns or more; paths through the change +1.373 ns or more (`rec_ready` +1.618) | +2.328 ns at slow, +4.195 typical, +4.764 fast; every path class +2.32 ns or more (the SRAM read) | +2.329 ns at slow; paths through the change +3.080 ns or more (`rec_ready` +3.113) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run, `runs/grade-125.rst` |
-| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.617 ns in the flow's extracted report | +3.618 ns in the ECO's report | met; +3.472 ns in the flow's extracted report | met inside the figure above | met inside the figure above; +3.374 ns in the flow's extracted report | met inside the figure above | release 1.4 sign-off runs (`runs/base-power.rst`), `build/flow/final_timing.rpt`, `build/eco/b/final_timing.rpt`, `build/flow_125/final_timing.rpt` |
-| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.216 / +0.138 / +0.073 ns | +0.216 / +0.138 / +0.072 ns; through the change +0.164 ns at fast | +0.239 / +0.133 / +0.063 ns | +0.239 / +0.134 / +0.063 ns; through the change +0.137 ns at fast | +0.236 / +0.137 / +0.064 ns | +0.237 / +0.138 / +0.063 ns; through the change +0.135 ns at fast | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Scan shift mode | 40 ns, both clocks | setup +30.205 ns at slow (+31.511 typical, +32.268 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.073 ns | setup +30.205 ns, hold +0.072 ns | setup +30.046 ns at slow (+31.429 typical, +32.205 fast); hold +0.063 ns | setup +30.000 ns at slow; hold +0.063 ns | setup +29.980 ns at slow (+31.369 typical, +32.148 fast); hold +0.064 ns | setup +29.978 ns, hold +0.063 ns | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.139 ns (`clk_acq`), 0.010 ns (`clk_disp`) | 0.136 ns (`clk_acq`) | met at 8.0 ns; 0.150 ns, 0.009 ns | met at 8.0 ns; port-register skew 0.151 ns (`clk_acq`) | met; port-register skew at slow 0.073 ns (`clk_acq`), 0.007 ns (`clk_disp`) | 0.072 ns (`clk_acq`) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| `clk_acq` tree |  | inverters alone, aimed at 0.25 ns slew (103 ps at the pins at typical); skew 0.265 ns late at slow, extracted; 1,130 hold cells; SRAM clocks 0.69 to 0.91 ns ahead | unchanged (frozen) | skew 0.292 ns; 679 hold cells; SRAM clocks 1.01 to 1.16 ns ahead | unchanged (frozen) | the base's settings; skew 0.335 ns late at slow, extracted; 946 hold cells; SRAM clocks 0.70 to 0.81 ns ahead | unchanged (frozen) | `make clock-report` on the release 1.4 base and on the grade, `runs/base-power.rst`, `runs/grade-125.rst` |
-| Reset trees |  | a buffer tree from each test-mode mux: last `clk_acq` pin 1.14 ns after the mux, skew 0.23 ns at slow; recovery +7.36 ns, removal +0.45 ns (release 1.3: buffer chains, last pin 4.10 ns, skew 3.20 ns) | the base's; four spare flops on nets with room, the flag register on the root buffer's net: recovery +7.76 ns, removal +0.34 ns | a buffer tree from each test-mode mux: last pin 1.12 ns after the mux, skew 0.19 ns; recovery +5.37 ns, removal +0.45 ns | the grade's; four spare flops on nets with room: spread at slow 0.88 ns, recovery +5.33 ns, removal +0.33 ns | last `clk_acq` pin 1.13 ns after the mux, skew 0.23 ns at slow; recovery +7.50 ns, removal +0.43 ns | three spare flops on tree nets 144 to 437 um away, the flag register on the root buffer's net: removal +0.333 ns at fast | `make timing-classes` and `make eco-paths` on the layouts, `runs/base-power.rst`, `runs/grade-125.rst` |
-| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | 0 over 2,048 at 8.0 ns | 0 over 2,048 at 8.0 ns | 0 over 2,048 | 0 over 2,048 | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Size | about 31,000 cells | 31,875 logic cells, 33,637 synthesized cells | 31,919 and 33,641 (patched RTL alone) | 32,077 logic cells, 33,502 synthesized cells | 31,951 logic cells, 33,532 synthesized cells (patched RTL alone) | 31,875 logic cells, the base's netlist | 31,919, revision B's netlist | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Outline and pins | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L); outline and all 159 pins equal to release 1.3's abstract | same | same outline and all 159 pins (`make check-pins`) | the grade's outline and all 159 pins (`make check-pins-125-b`) | 6,249,200 um2 (2,499.84 um square box, limit 6,250,000); the base's 159 pins on the same edges in the same order (`make check-pins-s`) | the derivative's outline and all 159 pins (`make check-pins-s-b`) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Starting utilization | 53% over the L | 53.51% placed (`make check-floorplan`) | same cells | 53.86% placed | same cells | 64.77% placed against the 64.3% that the box gives (the base's 53% does not apply) | same cells | release 1.4 sign-off runs (`runs/base-power.rst`); `make GRADE=125 check-floorplan` |
-| Static IR drop | 3% per rail | 0.041% VDD, 0.054% VSS (feed at assumed TopMetal2 crossings) | same | 0.056% VDD, 0.052% VSS | 0.056% VDD, 0.052% VSS | 0.039% VDD, 0.037% VSS | same feed | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | same | same | same | same | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Spare cells | 2% of cell area, a group within 100 um of every cell | 3.08%, farthest cell 87.4 um, 2,343 spares in 314 groups, 78 of them flops (a flop only where none stands within 200 um) | 71 spares used, 2,272 left | 4.87%, farthest cell 88.4 um, 2,805 spares, none used | 69 spares used, 2,736 left (`doc/spares_125.rst`) | 2.43%, farthest cell 88.6 um, 1,830 spares in 245 groups, 63 of them flops | 69 spares used, 1,761 left (`doc/spares_s.rst`) | release 1.4 sign-off runs (`runs/base-power.rst`), `doc/spares.rst` |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | same | same; both antenna decks 0 markers | same; both antenna decks 0 markers | same; both antenna decks 0 markers | release 1.4 sign-off runs (`runs/base-power.rst`), `runs/antenna-gds.rst`; grade: its sign-off run and `make GRADE=125 check-antenna-gds` |
-| Coverage | 90% of lines and branches | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | 100% (502), 100% (241) at 8.0 ns | 100%, 100% at 8.0 ns | 100% (502 lines), 100% (241 branches) | 100% (512), 100% (245) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20), the base's survivors | 90% (27 of 30), 85% (17 of 20), revision B's survivors | 90% (27 of 30), 90% (18 of 20), the base's survivors | 90% (27 of 30), 85% (17 of 20) | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | the base's runs at 8.0 ns | revision B's runs at 8.0 ns | the base's runs | revision B's runs | `make bench-ratios` on 483e475 and d6772dc |
-| Power | (recorded) | 38.56 mW on the workload run, typical corner (estimate: zero-delay activity); release 1.3's 41.74 mW | 38.57 mW | 52.57 mW on the workload run at 125 MHz (estimate) | 52.59 mW on the workload run at 125 MHz (estimate) | 38.26 mW on the workload run, typical corner (estimate) | 38.28 mW | release 1.4 sign-off runs (`runs/base-power.rst`); grade: its sign-off run |
-| Frozen base | placement, base layers, pins, outline, clock tree kept |  | 0 changes in each; 0 cells added, removed, resized or moved; 225 nets rerouted (92 and 133) |  | 0 changes in each against the grade; 0 cells added, removed, resized or moved; 231 nets rerouted |  | 0 changes in each against the derivative; 0 cells added, removed, resized or moved | release 1.4 sign-off runs (`runs/base-power.rst`) |
-| GDS XOR against the base | clean below Metal1 |  | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers |  | clean against the grade on the same 10 layers (`make GRADE=125 check-xor`) |  | clean against the derivative on the same 10 layers (`make GRADE=s check-xor`) | release 1.4 sign-off runs (`runs/base-power.rst`) (`make check-xor`) |
+| Clock, `clk_acq` | 10.0 ns (grade 8.0 ns), setup uncertainty 0.3 ns | setup slack +2.249 ns at slow (1.08 V, 125 C), 5% OCV; +4.231 typical, +4.597 fast; every path class +2.24 ns or more (the SRAM read) | +2.250 ns at slow; paths through the change +3.296 ns or more (`rec_ready` +4.089) | +0.565 ns at slow (the SRAM read), +1.958 typical, +2.638 fast; every path class +0.56 ns or more | +0.565 ns at slow, +1.957 typical, +2.637 fast; paths through the change +1.309 ns or more (`rec_ready`) | +2.051 ns at slow, +3.784 typical, +4.461 fast; every path class +2.05 ns or more (bank logic; the SRAM read +2.152) | +2.050 ns at slow; paths through the change +2.601 ns or more (`rec_ready` +3.076) | sign-off runs; `make timing-classes`, `make eco-paths` on each layout |
+| Clock, `clk_disp` | 13.333 ns | met inside the figure above (worst of both clocks); +3.417 ns in the flow's extracted report | +3.412 ns in the ECO's report | met; +2.973 ns in the flow's extracted report | met inside the figure above | met; +3.580 ns in the flow's extracted report | met inside the figure above | sign-off runs, `build/flow*/final_timing.rpt`, `build/eco/b/final_timing.rpt` |
+| Hold, slow / typical / fast | uncertainty 0.05 ns | +0.170 / +0.112 / +0.078 ns | +0.170 / +0.113 / +0.078 ns; through the change +0.155 ns at fast | +0.236 / +0.146 / +0.074 ns | +0.237 / +0.147 / +0.074 ns; through the change +0.142 ns at fast | +0.059 / +0.050 / +0.013 ns (the SRAM data inputs at fast) | +0.059 / +0.050 / +0.013 ns; through the change +0.140 ns at fast | sign-off runs; `make eco-paths` |
+| Scan shift mode | 40 ns, both clocks | setup +29.997 ns at slow (+31.407 typical, +32.191 fast), on the path-delay bound from `rst_acq_n` through the test-mode bypass; hold +0.078 ns | setup +29.993 ns, hold +0.078 ns | setup +29.563 ns at slow (+31.123 typical, +32.007 fast); hold +0.074 ns | setup +29.563 ns, hold +0.074 ns | setup +30.159 ns at slow (+31.491 typical, +32.222 fast); hold +0.013 ns | setup +30.152 ns, hold +0.013 ns | sign-off runs |
+| Port budgets and skew | rec_* 4.0 in, 4.5 out; out_* 6.0 in, 6.7 out | met; port-register skew at slow 0.235 ns (`clk_acq`), 0.004 ns (`clk_disp`) | 0.234 ns (`clk_acq`) | met at 8.0 ns; 0.120 ns, 0.004 ns | met at 8.0 ns; 0.120 ns (`clk_acq`) | met; 0.224 ns (`clk_acq`), 0.006 ns (`clk_disp`) | 0.224 ns (`clk_acq`) | sign-off runs |
+| `clk_acq` tree |  | inverters alone, aimed at 0.25 ns slew (125 ps at the pins at typical); skew 0.543 ns late at slow, extracted; 1,065 hold cells; SRAM clocks 0.65 to 0.89 ns ahead of their write registers, routed | unchanged (frozen) | skew 0.313 ns; 242 hold cells; SRAM clocks 0.99 to 1.16 ns ahead | unchanged (frozen) | the base's settings (117 ps at typical); skew 0.541 ns; 1,540 hold cells; SRAM clocks 0.65 to 1.02 ns ahead | unchanged (frozen) | `make clock-report` on each layout (in the project's checks of the run) |
+| Reset trees |  | a buffer tree from each test-mode mux: last `clk_acq` pin 1.15 ns after the mux, skew 0.23 ns at slow; recovery +7.46 ns, removal +0.46 ns | the base's; removal of the used spare flops +0.354 ns (the flag register) to +0.671 ns | last pin 1.15 ns after the mux, skew 0.24 ns; recovery +5.37 ns, removal +0.45 ns | the grade's; removal of the used spare flops +0.345 ns (the flag register) or more | last pin 1.21 ns after the mux, skew 0.27 ns; recovery +7.08 ns, removal +0.44 ns | removal of the used spare flops +0.322 ns or more | `make timing-classes` and `make eco-paths` on the layouts |
+| Throughput | no stall at N = 16, spans up to 57 rows | `stall_cycles` 0 over `sustained_columns` 2,048 | 0 over 2,048 | 0 over 2,048 at 8.0 ns | 0 over 2,048 at 8.0 ns | 0 over 2,048 | 0 over 2,048 | sign-off runs |
+| Size | about 31,000 cells | 31,835 logic cells, 33,581 synthesized cells | 31,869 and 33,653 (patched RTL alone) | 32,081 logic cells, 33,434 synthesized cells | 32,081 logic cells, 33,575 synthesized cells (patched RTL alone) | 31,835 logic cells, the base's netlist | 31,869, revision B's netlist | sign-off runs, `build/synth*/summary.txt` |
+| Outline and pins | die area at most 7,565,000 um2 | 7,564,700 um2 (2,750.40 um square box of the L, fixed); outline and all 159 pins equal to release 1.5's abstract, and so to release 1.3's | same | same outline and all 159 pins (`make check-pins`) | the grade's outline and all 159 pins (`make check-pins-125-b`) | 6,249,200 um2 (2,499.84 um square box, limit 6,250,000); the base's 159 pins on the same edges in the same order (`make check-pins-s`), equal to release 1.5's abstract | the derivative's outline and all 159 pins (`make check-pins-s-b`) | sign-off runs; `scripts/lef_pins.py` against a build of release 1.5 (`runs/flush-status.rst`) |
+| Starting utilization | 53% over the L | 53.53% placed (`make check-floorplan`) | same cells | 53.85% placed | same cells | 64.78% placed against the 64.3% that the box gives (the base's 53% does not apply) | same cells | the run's project checks |
+| Static IR drop | 3% per rail | 0.069% VDD, 0.068% VSS (feed at assumed TopMetal2 crossings) | 0.069%, 0.068% | 0.060% VDD, 0.075% VSS | same | 0.051% VDD, 0.055% VSS | same | sign-off runs |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, nothing on TopMetal2 | same | same | same | same | same | sign-off runs |
+| Spare cells | 2% of cell area, a group within 100 um of every cell | 3.08%, farthest cell 90.5 um, 2,345 spares in 314 groups, 79 of them flops (a flop only where none stands within 200 um) | 71 spares used, 2,274 left | 4.87%, farthest cell 87.7 um, 2,805 spares, none used | 69 spares used, 2,736 left (`doc/spares_125.rst`) | 2.43%, farthest cell 88.5 um, 1,830 spares in 245 groups, 63 of them flops | 71 spares used, 1,759 left (`doc/spares_s.rst`) | the run's project checks, `doc/spares.rst` |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; the kit's antenna deck and a stricter copy on the GDS, 0 markers | same | same | same | same | same | sign-off runs, the run's project checks (`make check-antenna-gds`) |
+| Coverage | 90% of lines and branches | 100% (497 lines), 100% (239 branches) | 100% (507), 100% (243) | 100% (497), 100% (239) at 8.0 ns | 100% (507), 100% (243) at 8.0 ns | 100% (497), 100% (239) | 100% (507), 100% (243) | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20), the base's survivors | 90% (27 of 30), 85% (17 of 20), revision B's survivors | 90% (27 of 30), 90% (18 of 20), the base's survivors | 90% (27 of 30), 85% (17 of 20) | sign-off runs |
+| Clock pairs | release figures as bounds in both periods, `clk_acq` 8.0 to 10.0 ns, `clk_disp` 11.111 to 15.0 ns | 66 of 66 runs pass at six pairs | 72 of 72 | the base's runs at 8.0 ns | revision B's runs at 8.0 ns | the base's runs | revision B's runs | `make bench-ratios` on the RTL of commit c9a9d31 (138 of 138) |
+| Power | (recorded) | 38.57 mW on the workload run, typical corner (estimate: zero-delay activity); release 1.3's 41.74 mW | 38.59 mW | 52.28 mW on the workload run at 125 MHz (estimate) | 52.30 mW (estimate) | 38.73 mW on the workload run, typical corner (estimate) | 38.75 mW | sign-off runs |
+| Frozen base | placement, base layers, pins, outline, clock tree kept |  | 0 changes in each; 0 cells added, removed, resized or moved; 226 nets rerouted (92 and 134) |  | 0 changes in each against the grade; 0 cells added, removed, resized or moved |  | 0 changes in each against the derivative; 0 cells added, removed, resized or moved | sign-off runs, ECO logs |
+| GDS XOR against the base | clean below Metal1 |  | clean on Activ, GatPoly, Cont, pSD, NWell and 5 other layers |  | clean against the grade on the same 10 layers |  | clean against the derivative on the same 10 layers | the run's project checks (`make check-xor`) |
 
 Open items and limits of what was checked:
 
@@ -125,26 +125,30 @@ Open items and limits of what was checked:
 - The layout and the released views are timed at the nominal clocks only: `clk_acq` at 10.0 ns for
   the base and revision B, 8.0 ns for the grade, and `clk_disp` at 13.333 ns for all three. The
   bench runs at six pairs of periods (`runs/bench-ratios.rst`).
-- In `rast_125_b` the saturation flag register takes its reset from the root net of the grade's
-  reset tree, since the leaf beside it has no load to spare. Removal there is +0.334 ns against the
-  grade's +0.454 ns, and the tree's spread at slow grows from 0.19 to 0.88 ns. A later ECO could
-  prefer a net of the same tree level. Revision B on the release 1.4 base meets the same case: its
-  flag register hangs on the net of the reset tree's root buffer, with removal +0.341 ns.
-- In `rast_125_b` the stall rule's NOR drives an 838 um wire to the ready flop, at 2.398 ns of slew
-  at slow against the library's 2.507 ns. The base's revision B repeats that wire with two spare
-  inverters (`ECO_REPEAT_DISTANCE`); the grade's stays as released.
+- In each revision B the saturation flag register has the smallest removal slack of the spare flops
+  that the ECO uses: +0.354 ns at fast on the base's, +0.345 ns on the grade's and +0.360 ns on the
+  derivative's, against +0.44 to +0.46 ns for the layouts' own registers. The stall rule repeats
+  its wire to the ready flop with two spare inverters on the base (737 um) and on the derivative
+  (846 um). On the grade, which sets no repeat distance, its NOR stands about 480 um from the gate
+  that joins it to the stall term, and the wire is left as it is; the sign-off's electrical check
+  passes on it.
+- The derivative's hold is thin at the SRAM data inputs: +0.013 ns at fast after the 0.05 ns of
+  uncertainty (bank 4), against +0.064 ns in release 1.5. Sign-off passes, and no ECO was run for it.
+- The base's and the derivative's `clk_acq` trees spread wider than in release 1.5 (0.543 and 0.541
+  ns late at slow in `make clock-report`, against 0.265 and 0.335 ns), and the base's `clk_disp`
+  insertion grew from 0.28 to 0.48 ns. Port-register skew stays within its limit (0.235 ns of 0.5),
+  and the views carry the new figures (`doc/integration.rst`, section Release 1.6).
 - The sign-off command's `power_mw` counts each scan flop's clock-pin power group that has no
   condition on top of the conditioned one, twice what the library gives. On the base that adds
-  3.74 mW to the 38.56 mW (`runs/power-clock-groups.rst`, estimates). `power_mw` stays the bound
+  3.74 mW to the 38.56 mW of release 1.5 (`runs/power-clock-groups.rst`, estimates). `power_mw` stays the bound
   and every level meets it as counted, so no item is pending on it, and the figures here are the
   command's.
-- In `rast_s_b` the flag register hangs on the net of the reset tree's root buffer, as on the
-  base's revision B, with removal +0.333 ns at fast. The derivative's two `clk_disp` spare flops
-  stand in the hub, and its farthest `clk_disp` register is 289 um from them (`doc/plan.rst`,
+- The two `clk_disp` spare flops of every level stand in the hub, and the farthest `clk_disp`
+  register is 343 um (base), 306 um (grade) and 258 um (derivative) from them (`doc/plan.rst`,
   section Spare cells).
 - The turned arrangement that the derivative's floorplan was compared with went only to global
   route, and its power grid was checked for connectivity alone (`runs/small-outline.rst`).
-- The base's workload power misses the aim of 8% (38.40 mW) by 0.16 mW. The rest needs RTL: clock
+- The base's workload power misses the aim of 8% (38.40 mW) by 0.17 mW (38.57 mW in release 1.6). The rest needs RTL: clock
   gates on the readout's, ingest's, banks' and FIFO's ungated registers, and fewer enabled SRAM
   cycles, proposed with their estimates in `runs/base-power.rst`.
 - `make ci` runs its four groups side by side and took 15.5 minutes (930 s) on a fresh clone of
@@ -157,9 +161,10 @@ Open items and limits of what was checked:
   floorplan checks added, it took 13 minutes (784 s) and ended `ci: 27 passed, 0 failed`. It took 24 to 27
   minutes when the checks ran one after another.
 
-RTL freeze: commit 7cf8015. The RTL has changed once since, for the synchronizer and reset-mux
-warnings (`runs/synth-warnings.rst`), and bench, coverage, mutants and equivalence were rerun on
-it. Flat timing across a hierarchy does not apply: the block is one flat level.
+RTL freeze: commit 7cf8015. The RTL has changed twice since: for the synchronizer and reset-mux
+warnings (`runs/synth-warnings.rst`), and in commit c9a9d31 for the flush status
+(`runs/flush-status.rst`). Bench, coverage, mutants, the clock-pair runs and equivalence were rerun on
+each. Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Documents
 
