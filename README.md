@@ -36,7 +36,8 @@ SIGNOFF_FLAGS="-j 12 --release"` in a clean clone of commit 64da0a0 with an empt
 `rast_s` and `rast_s_b`, in 1 h 39 min, and every project check passed (`runs/signoff-close.rst`,
 ninth run). The chip takes new views of every level from `make handoff`, `make handoff-b`, `make
 handoff-125`, `make handoff-125-b`, `make handoff-s` and `make handoff-s-b` (`doc/integration.rst`,
-section Release 1.6).
+section Release 1.6). `make ci` (`.ci/run`) on a fresh clone of commit 64da0a0 with an empty home
+folder ended `ci: 27 passed, 0 failed` in 889 s.
 
 Release 1.5 (commit 48d5528) added the small-outline derivative, `rast_s`, the base's netlist on a
 square L of 2,499.84 um for the cost-reduced chip's slot of 2,500 um, with the base's pins on the
@@ -158,8 +159,9 @@ Open items and limits of what was checked:
   running, it took 13 minutes (782 s) and ended `ci: 20 passed, 0 failed`. On a fresh clone of commit
   d0abd7d (release 1.4's records) it took 14 minutes (858 s) and ended the same way. On a fresh
   clone of commit 48d5528 (release 1.5), with the derivative's flow, proofs, early sign-off and
-  floorplan checks added, it took 13 minutes (784 s) and ended `ci: 27 passed, 0 failed`. It took 24 to 27
-  minutes when the checks ran one after another.
+  floorplan checks added, it took 13 minutes (784 s) and ended `ci: 27 passed, 0 failed`. On a fresh
+  clone of commit 64da0a0 (release 1.6) with an empty home folder it took 15 minutes (889 s) and
+  ended the same way. It took 24 to 27 minutes when the checks ran one after another.
 
 RTL freeze: commit 7cf8015. The RTL has changed twice since: for the synchronizer and reset-mux
 warnings (`runs/synth-warnings.rst`), and in commit c9a9d31 for the flush status
